@@ -1,0 +1,432 @@
+Directory slice interface
+=========================
+
+The directory slice ``dir_slice`` is seen by its neighbours through four router links on the south edge, the LLC link on the north edge, and the register port, clocks, resets and scan ports on the west edge. This page gives every port, flit, order and register, the rules that a tile must follow, and the outcome of every request, fully enough to build a testbench from. Bit fields are listed least significant first. Reserved input bits are ignored, and reserved output bits are driven to 0.
+
+Ports
+-----
+
+Every output is driven from a flip-flop. Every input of ``clk_core`` is sampled on the rising edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - port
+     - dir
+     - width
+     - use
+   * - ``clk_core``
+     - in
+     - 1
+     - core clock, 1.25 ns
+   * - ``clk_cfg``
+     - in
+     - 1
+     - register port clock, 20 ns, asynchronous to ``clk_core``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core domain reset, active low, asynchronous
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - register port reset, active low, asynchronous
+   * - ``rtr_req_valid``, ``rtr_req_flit``
+     - in
+     - 1, 128
+     - request flit from the router
+   * - ``rtr_req_ready``, ``rtr_req_credit``
+     - out
+     - 1, 1
+     - link-up level and credit return of the request queue
+   * - ``rtr_ack_valid``, ``rtr_ack_flit``
+     - in
+     - 1, 64
+     - invalidate acknowledgement from the router
+   * - ``rtr_ack_ready``, ``rtr_ack_credit``
+     - out
+     - 1, 1
+     - link-up level and credit return of the ack queue
+   * - ``rtr_rsp_valid``, ``rtr_rsp_flit``
+     - out
+     - 1, 128
+     - response flit to the router
+   * - ``rtr_rsp_ready``
+     - in
+     - 1
+     - router takes the response flit
+   * - ``rtr_inv_valid``, ``rtr_inv_flit``
+     - out
+     - 1, 128
+     - multicast invalidate flit to the router
+   * - ``rtr_inv_ready``
+     - in
+     - 1
+     - router takes the invalidate flit
+   * - ``llc_req_valid``, ``llc_req_data``
+     - out
+     - 1, 96
+     - fetch or write-back order to the LLC slice
+   * - ``llc_req_ready``
+     - in
+     - 1
+     - LLC slice takes the order
+   * - ``llc_cpl_valid``, ``llc_cpl_data``
+     - in
+     - 1, 32
+     - order completion from the LLC slice
+   * - ``llc_cpl_ready``
+     - out
+     - 1
+     - link-up level of the completion input
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 12, 32
+     - register access request, on ``clk_cfg``
+   * - ``cfg_ack``, ``cfg_rdata``
+     - out
+     - 1, 32
+     - register access done and read data, on ``clk_cfg``
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - scan chain 0 to 15, chain 15 on ``clk_cfg``
+
+Links
+-----
+
+Ingress links
+~~~~~~~~~~~~~
+
+The request and ack links are valid/ready with credits. ``rtr_req_ready`` and ``rtr_ack_ready`` are levels, high only while the core domain is out of reset and the directory has been initialised. When a ready level rises, the router's credit count for that link starts at 8, the depth of each ingress queue. While the level is low the router holds no credit and its count is 0. The router sends a flit by raising ``*_valid`` for one cycle, and only while it holds a credit. Every flit sent while ready is high is accepted. The slice pulses ``*_credit`` for one cycle for each queue entry it frees, at most one a cycle, and never while ready is low.
+
+``llc_cpl_ready`` is a level with the same meaning for the completion input. While it is high, every cycle of ``llc_cpl_valid`` is a completion that the slice takes.
+
+Egress links
+~~~~~~~~~~~~
+
+The response, invalidate and LLC order outputs are plain valid/ready. A transfer happens in each cycle in which valid and ready are both high. Once valid is high, the flit and valid stay unchanged until the transfer, except at a core reset, which withdraws them.
+
+Flits and orders
+----------------
+
+A line address is 42 bits (a 48-bit byte address without its 6 offset bits). Line address bits [5:0] name the home tile and are not stored. The router delivers only requests homed at this tile, so the slice keeps bits [5:0] of the last request it processed and uses them in the line address of a victim or a flushed entry, which it rebuilds from the directory. Bits [13:6] are the set index and bits [41:14] the tag. A tile ID is 6 bits, mesh row in [5:3] and column in [2:0].
+
+Request flit (``rtr_req_flit``, 128 bits)
+
+============  ==========================================================
+bits          field
+============  ==========================================================
+[1:0]         opcode: 0 ``GETS``, 1 ``GETX``, 2 ``PUTS``, 3 ``PUTM``
+[7:2]         requester tile
+[11:8]        region
+[53:12]       line address
+[127:54]      reserved
+============  ==========================================================
+
+Ack flit (``rtr_ack_flit``, 64 bits)
+
+============  ==========================================================
+bits          field
+============  ==========================================================
+[5:0]         acknowledging tile
+[11:6]        PTT index, copied from the invalidate
+[15:12]       epoch, copied from the invalidate
+[57:16]       line address, copied from the invalidate
+[63:58]       reserved
+============  ==========================================================
+
+Response flit (``rtr_rsp_flit``, 128 bits)
+
+============  ==========================================================
+bits          field
+============  ==========================================================
+[2:0]         code: 0 ``GRANT_S``, 1 ``GRANT_X``, 2 ``PUT_ACK``, 3 ``RETRY``, 4 ``ERROR``
+[4:3]         opcode of the request answered
+[10:5]        destination tile (the requester)
+[52:11]       line address
+[127:53]      0
+============  ==========================================================
+
+Invalidate flit (``rtr_inv_flit``, 128 bits). One flit is sent for each mesh row that holds a destination, rows in ascending order, and the router delivers a copy to every tile named in its column mask.
+
+============  ==========================================================
+bits          field
+============  ==========================================================
+[2:0]         mesh row
+[10:3]        column mask, bit c for tile (row x 8 + c)
+[16:11]       PTT index
+[20:17]       epoch
+[62:21]       line address
+[127:63]      0
+============  ==========================================================
+
+LLC order (``llc_req_data``, 96 bits). A fetch asks the LLC slice to send the line to a tile. A write-back asks it to take the line's data from the tile that owns it. The data moves between the tile and the LLC slice without passing this block.
+
+============  ==========================================================
+bits          field
+============  ==========================================================
+[0]           kind: 0 fetch, 1 write-back
+[1]           exclusive (a fetch for ``GETX``)
+[6:2]         order slot
+[10:7]        epoch
+[52:11]       line address
+[58:53]       tile: the fetch's destination, or the write-back's owner
+[95:59]       0
+============  ==========================================================
+
+LLC completion (``llc_cpl_data``, 32 bits)
+
+============  ==========================================================
+bits          field
+============  ==========================================================
+[4:0]         order slot
+[8:5]         epoch, copied from the order
+[31:9]        reserved
+============  ==========================================================
+
+The LLC slice may complete open orders in any order. The slice never has two orders open for one line.
+
+Register port
+-------------
+
+A register access is a four-phase handshake on ``clk_cfg``. The requester sets ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and then raises ``cfg_req``, holding all four until ``cfg_ack`` is high. The slice performs the access in the core domain and raises ``cfg_ack``. For a read, ``cfg_rdata`` is valid while ``cfg_ack`` is high. The requester then lowers ``cfg_req``, and the slice lowers ``cfg_ack``. A new access may start in the cycle after ``cfg_ack`` is seen low. An access takes about ten ``clk_cfg`` cycles.
+
+Registers are 32 bits at byte addresses, and ``cfg_addr[1:0]`` is ignored. An address not listed reads 0, and a write to it has no effect. The registers are in the core domain and are cleared by a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 8 56
+
+   * - address
+     - name
+     - access
+     - contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - [7:0] ``PTT_ENTRIES``, [15:8] order slots (32), [19:16] current epoch, [31:24] 0xD5
+   * - 0x004
+     - ``STATUS``
+     - RO, W1C
+     - [0] directory initialised, [1] a write was refused (sticky, write 1 to clear)
+   * - 0x008
+     - ``REGION_ENABLE``
+     - RW
+     - [15:0] enable of each region
+   * - 0x00C
+     - ``REGION_DRAINING``
+     - RO
+     - [15:0] region flush under way
+   * - 0x010
+     - ``DROPPED_ACKS``
+     - RO, WC
+     - [15:0] acks dropped, saturating, any write clears
+   * - 0x014
+     - ``DROPPED_CPLS``
+     - RO, WC
+     - [15:0] LLC completions dropped, saturating, any write clears
+   * - 0x018
+     - ``ECC_CORRECTED``
+     - RO, WC
+     - [15:0] lookups that corrected a single-bit error, saturating
+   * - 0x01C
+     - ``ECC_UNCORRECTABLE``
+     - RO, WC
+     - [15:0] lookups that found a double-bit error, saturating
+   * - 0x020
+     - ``ECC_INJECT``
+     - RW
+     - [5:0] bit A, [6] flip bit A, [13:8] bit B, [14] flip bit B; cleared when applied
+   * - 0x024
+     - ``PERF_LOOKUPS``
+     - RO
+     - [31:0] pipeline operations (requests, completion passes, flush passes) since the initialisation; a read also copies the cycle count
+   * - 0x028
+     - ``PERF_CYCLES``
+     - RO
+     - [31:0] core cycles since reset, as copied by the last read of ``PERF_LOOKUPS``
+   * - 0x040 + 4r
+     - ``SLOT_VALID[r]``
+     - RW
+     - [15:0] slot-valid mask of region r
+   * - 0x400 + 64r + 4s
+     - ``SLOT[r][s]``
+     - RW
+     - [5:0] tile ID in slot s of region r
+
+A write to ``SLOT_VALID[r]`` or ``SLOT[r][s]`` is refused while region r is enabled or draining. A write to ``REGION_ENABLE`` that would set the enable of a draining region leaves that bit clear and applies the other bits. A refused write sets ``STATUS[1]``.
+
+``ECC_INJECT`` flips the named bits of the 64-bit codeword in the next array write made by a request, a busy entry or a victim included (not a write by a completion pass, a flush or the initialisation), and then clears itself. Bits 0 to 56 hold the entry and bits 57 to 63 the check bits. Only requests count in ``ECC_CORRECTED`` and ``ECC_UNCORRECTABLE``, each request at most once in each. A corrected way is written back only when the request changes that way, so a single-bit error that stays in the array is counted again by the next request to its set. A flush pass ignores every way of a set that has a double-bit error.
+
+Regions
+-------
+
+A region has 16 slots, a 16-bit slot-valid mask and an enable. The requester slot of a request is the lowest valid slot of the request's region that holds the requester's tile ID. A directory entry keeps a sharer vector of 16 bits, bit s for slot s of the entry's region. The destination mask of an invalidate is the 64-bit mask of the tiles in the slots whose sharer bits are set. For the ``GETX`` of a sharer on its own line, the requester slot is left out. A victim, a recall and a flush invalidate every sharer, the requester included when it holds that line. The number of acks that the slice waits for is the population count of the mask.
+
+Clearing a region's enable sets its draining bit and starts a flush. The flush visits all 256 sets, again and again, and evicts each entry of a draining region that is not busy, as for a victim. The draining bit clears at the end of a full visit of all sets, begun after the bit was set, that found no entry of the region, busy or not, and when no pending transaction of the region remains. ``PUTS`` and ``PUTM`` for a draining region are processed as usual. ``GETS`` and ``GETX`` for it are answered ``ERROR``. Software can reprogram a region's slots once its enable and draining bits are both clear.
+
+Protocol
+--------
+
+Directory entry
+~~~~~~~~~~~~~~~
+
+The directory holds 256 sets of 6 ways. An entry holds tag, state, region, sharer vector and a PTT index, protected by a (64,57) SEC-DED code. The states are I (free), S (shared by the tiles in the sharer vector), M (owned by the one tile in the sharer vector), and two busy states. BG is a line whose grant is pending, and BE a line that leaves the directory (a victim, a recall, a flush, or a ``PUTM``). A busy entry has a pending transaction in the PTT.
+
+A pending transaction ends once all of these have happened: the last ack expected has been counted, the completion of its LLC order (if it has one) has arrived, and its response (if it has one) has been accepted by the router. A completion pass then writes the entry's final state and frees the PTT entry.
+
+Outcome of a request
+~~~~~~~~~~~~~~~~~~~~
+
+A request is processed in the order in which its flit arrived. The checks are made in this order, and the first that applies decides. R is the request's region, T the requester, s its requester slot.
+
+1. A double-bit error in any way of the set: ``ERROR``, nothing changes, ``ECC_UNCORRECTABLE`` counts.
+2. ``GETS`` or ``GETX`` with R disabled, or with T in no valid slot of R: ``ERROR``.
+3. The line hits an entry of another region: ``GETS`` and ``GETX`` get ``ERROR``, ``PUTS`` and ``PUTM`` get ``PUT_ACK``, nothing changes.
+4. The line hits a busy entry: ``RETRY``, nothing changes.
+5. The table below, for a line that hits an entry in S or M, or misses.
+
+A request that needs a PTT entry (the column "PTT" below) when none is free is answered ``RETRY`` and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 18 37 36
+
+   * - request
+     - entry
+     - action
+     - response
+   * - ``GETS``
+     - miss, a free way
+     - PTT, fetch, the lowest free way becomes BG
+     - ``GRANT_S`` after the fetch completes, final S with {s}
+   * - ``GETS``
+     - S
+     - PTT, fetch, BG
+     - ``GRANT_S`` after the fetch completes, final S with sharers and s
+   * - ``GETS``, ``GETX``
+     - M, owner T
+     - none
+     - ``GRANT_X`` at once
+   * - ``GETS``, ``GETX``
+     - M, another owner
+     - PTT, recall: invalidate the owner, write-back order, BE
+     - ``RETRY`` at once, final I
+   * - ``GETX``
+     - miss, a free way
+     - PTT, exclusive fetch, BG
+     - ``GRANT_X`` after the fetch completes, final M with {s}
+   * - ``GETX``
+     - S, T the only sharer
+     - entry becomes M with {s}
+     - ``GRANT_X`` at once
+   * - ``GETX``
+     - S, T a sharer with others
+     - PTT, invalidate the others, BG
+     - ``GRANT_X`` after the acks, final M with {s}
+   * - ``GETX``
+     - S, T not a sharer
+     - PTT, invalidate all sharers, exclusive fetch, BG
+     - ``GRANT_X`` after the acks and the fetch, final M with {s}
+   * - ``GETS``, ``GETX``
+     - miss, no free way
+     - see below
+     - ``RETRY`` at once
+   * - ``PUTS``
+     - S, T a sharer
+     - clear s; the entry becomes I if no sharer is left
+     - ``PUT_ACK`` at once
+   * - ``PUTS``, ``PUTM``
+     - M, owner T
+     - PTT, write-back order, BE
+     - ``PUT_ACK`` after the write-back completes, final I
+   * - ``PUTM``
+     - S, T a sharer
+     - as ``PUTS``
+     - ``PUT_ACK`` at once
+   * - ``PUTS``, ``PUTM``
+     - miss, or T not a sharer or owner
+     - none
+     - ``PUT_ACK`` at once
+
+A ``GETS`` or ``GETX`` that misses in a full set is answered ``RETRY``. If no way of the set is in BE, some way is not busy, and a PTT entry is free, it also evicts a victim: the first way that is not busy, counted cyclically from a victim pointer shared by all sets, which then points to the way after the victim. The victim becomes BE, its sharers are invalidated, and an M victim also gets a write-back order. Its final state is I. A miss in a set that has a way in BE evicts nothing, so several misses to one new line evict one way.
+
+An entry in I, and a way that was never written since the initialisation, is free. The first free way in way order is taken.
+
+Resources and issue
+~~~~~~~~~~~~~~~~~~~
+
+The pipeline takes one operation a cycle. It picks, in this order: the initialisation sweep after a core reset (128 cycles, during which the ready levels stay low), a completion pass, and then a region flush pass and a request, taking turns while both wait. A request waits in its queue while the invalidate queue, the response output or the LLC order slots could overflow once the operations already in the pipeline are counted. A flush pass waits for the invalidate queue and the order slots. A completion pass never waits. A full PTT never holds issue: requests reach the update stage and are answered ``RETRY`` there. A response of the PTT enters the response output only when the output has room for it and for every request already in the pipeline, and while a PTT response waits, no request is issued. The output then drains, so the PTT response always gets in.
+
+One lookup a cycle is sustained while every output is ready, the LLC round trip is at most 24 cycles (so that 32 order slots cover one order a cycle), and a lookup needs on average at most one invalidate flit and one response flit. A lookup is any operation that passes the pipeline, and ``PERF_LOOKUPS`` counts them.
+
+Acks and completions
+~~~~~~~~~~~~~~~~~~~~
+
+An ack is matched by its PTT index. It is counted if that PTT entry is in use, holds the same line address, and the ack's epoch is the current one. Otherwise it is dropped and ``DROPPED_ACKS`` counts. An LLC completion is taken if its slot is open and its epoch is the current one, and otherwise dropped and counted in ``DROPPED_CPLS``. The ack queue is emptied at one ack a cycle whatever the outputs do. A PTT entry whose acks and completion are in, and whose response is waiting for the response output, does not stop the ack queue.
+
+The epoch is a 4-bit count outside the core reset. It is cleared while both resets are asserted together, and advances by one when each core reset ends. After a power-up reset of both domains it reads 1. Invalidates and orders carry it, so acks and completions from before a core reset are dropped. An ack or completion held back across 16 core resets would not be recognised as old.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - two requests to one line, or one set
+     - processed in arrival order; the later sees the earlier's update
+   * - a request and the completion pass of its line
+     - the pass comes first if it entered the pipeline first; it enters within 2 + P cycles of its last condition, P being the passes ahead of it. For a request accepted earlier than that, the order is free.
+   * - two transactions finishing together
+     - the order of their completion passes is free
+   * - immediate responses and PTT responses
+     - immediate responses leave in request order; a PTT response may go between any two
+   * - invalidate flits of two lookups
+     - in lookup order, each lookup's rows ascending
+   * - LLC orders
+     - in lookup order; the order slot and PTT index chosen are free
+   * - a register write and requests in flight
+     - the write takes effect before ``cfg_ack`` rises; for requests in the pipeline at that time the order is free
+   * - an ack and the completion pass of its own transaction
+     - cannot meet: the pass waits for the last ack
+
+Tile rules
+~~~~~~~~~~
+
+The slice relies on these rules of the tiles, which the testbench's tiles follow.
+
+1. A tile has at most one request outstanding for a line. It resends a ``GETS`` or ``GETX`` after ``RETRY`` while it still needs the line, and resends a ``PUTS`` or ``PUTM`` after ``RETRY`` until it gets ``PUT_ACK``.
+2. A tile acknowledges every invalidate exactly once, copying its PTT index, epoch and line address.
+3. A tile with a ``GETS`` or ``GETX`` outstanding for a line holds an invalidate for that line until any response to the request arrives (a grant, ``RETRY`` or ``ERROR``). It then applies the response and then the invalidate, and acknowledges, before it sends the request again. Because the response and invalidate links are unordered, a grant can arrive after an invalidate that a later request caused.
+4. A tile with a ``PUTS`` or ``PUTM`` outstanding applies an invalidate for that line at once and acknowledges it. Only ``PUT_ACK`` ends the ``PUT``. A resent ``PUT`` from a tile that is no longer a sharer or the owner gets ``PUT_ACK`` and changes nothing.
+5. A tile keeps a dirty line until it has answered an invalidate for it or has received ``PUT_ACK``. An owner gives its data to the LLC slice under the write-back order that accompanies the invalidate or the ``PUTM``.
+6. A tile expects data from the LLC slice exactly when it sent its ``GETS`` or ``GETX`` while holding no copy of the line. Such a granted line is usable once both the grant and the data have arrived, and a held invalidate is applied only after both.
+
+Resets
+------
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``core_rst_n`` is synchronized by three stages. ``rtr_req_ready``, ``rtr_ack_ready`` and ``llc_cpl_ready`` fall in the cycle after the second stage asserts, and the rest of the core domain is reset one cycle later, so no port accepts a transfer while the logic behind it is in reset. ``rtr_rsp_valid``, ``rtr_inv_valid`` and ``llc_req_valid`` fall with the rest of the domain. The reset clears the directory, the queues, the PTT, the order slots and the registers, and discards every transaction in flight. The epoch advances. After the reset, the initialisation sweep writes every entry to I in 128 cycles, and then the ready levels rise. Copies that tiles hold of lines homed at this slice are no longer tracked after a core reset alone, so system software must have the tiles of every region write back and drop those lines before it enables the regions again.
+
+The core side of the register handshake (its request synchronizer, done level and read-data return register) is reset by the register port reset, synchronized into ``clk_core``, and not by the core reset. A register access whose core side completed before the core reset is therefore acknowledged with its data. An access that starts during the core reset waits without ``cfg_ack`` until the core domain is out of reset, and is then performed.
+
+Register port reset alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cfg_rst_n`` returns the register port and the core side of its handshake to idle, with ``cfg_ack`` and ``cfg_rdata`` low. The rest of the core domain keeps running. A write under way when the reset asserts may or may not take effect. The first access after the reset ends is performed normally.
+
+Scan
+----
+
+In functional mode ``scan_en`` is 0 and ``scan_out`` is 0 in the RTL. The flow stitches 16 chains between ``scan_in[i]`` and ``scan_out[i]``. The chains invert, since ASAP7 scan flip-flops have only an inverted output.
