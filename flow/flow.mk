@@ -1,0 +1,118 @@
+# Implementation flow of dir_slice
+
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+FLOW_DIR      := $(BUILD)/flow
+VIEWS_DIR     := $(BUILD)/views
+LIB_DIR       := $(FLOW_DIR)/lib
+LOG_DIR       := $(FLOW_DIR)/logs
+REPORTS_DIR   := $(FLOW_DIR)/reports
+FLOW_SCRIPTS  := flow/scripts
+
+DESIGN_TOP    := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+DESIGN_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+PTT_ENTRIES   ?= 16
+CLOCK_PERIOD_PS := 1250
+
+OPENROAD      := openroad -no_init -threads $(THREADS) -exit
+FLOW_ENV      := FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) \
+                 VIEWS_DIR=$(VIEWS_DIR) LIB_DIR=$(LIB_DIR) REPORTS_DIR=$(REPORTS_DIR) \
+                 DESIGN_TOP=$(DESIGN_TOP) THREADS=$(THREADS) FLOW_SCRIPTS=$(FLOW_SCRIPTS)
+
+.PHONY: views libs synth floorplan place check-floorplan check-floorplan-cases early ci-flow FORCE
+
+# Content stamps
+# A stamp is rewritten only when the content of its sources changes, so a stage
+# is not redone for a fresh checkout whose files carry new dates.
+STAMP_DIR := $(FLOW_DIR)/stamps
+define write_stamp
+	@mkdir -p $(@D)
+	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
+$(STAMP_DIR)/views: scripts/make_views.tcl FORCE
+	$(write_stamp)
+
+$(STAMP_DIR)/synth: design.json $(DESIGN_FILES) $(FLOW_SCRIPTS)/synth.tcl FORCE
+	$(write_stamp)
+
+$(STAMP_DIR)/floorplan: constraints/dir_slice_func.sdc $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/macros.tcl \
+    $(FLOW_SCRIPTS)/scan.tcl $(FLOW_SCRIPTS)/pins.tcl $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/settings.tcl \
+    $(FLOW_SCRIPTS)/load.tcl FORCE
+	$(write_stamp)
+
+$(STAMP_DIR)/place: $(FLOW_SCRIPTS)/place.tcl scripts/layout_image.py FORCE
+	$(write_stamp)
+
+# Views and run-time libraries
+views: $(VIEWS_DIR)/fakeregfile_128x64.lib
+
+$(VIEWS_DIR)/fakeregfile_128x64.lib $(VIEWS_DIR)/fakeregfile_128x64.lef &: $(STAMP_DIR)/views
+	tclsh scripts/make_views.tcl $(PLATFORM_DIR) $(VIEWS_DIR) fakeregfile_128x64
+
+libs: $(LIB_DIR)/.done
+
+$(LIB_DIR)/.done:
+	mkdir -p $(LIB_DIR)
+	for lib in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_{SS,FF,TT}_nldm_2*.lib*; do \
+	  name=$$(basename $$lib .gz); \
+	  case $$lib in *.gz) gzip -dc $$lib > $(LIB_DIR)/$$name ;; *) cp $$lib $(LIB_DIR)/$$name ;; esac; \
+	done
+	touch $@
+
+# Synthesis
+synth: $(FLOW_DIR)/1_synth.v
+
+# Rebuild the netlist when the parameters change
+$(FLOW_DIR)/synth.params: FORCE
+	@mkdir -p $(FLOW_DIR)
+	@echo "PTT_ENTRIES=$(PTT_ENTRIES)" | cmp -s - $@ || echo "PTT_ENTRIES=$(PTT_ENTRIES)" > $@
+
+$(FLOW_DIR)/1_synth.v: $(STAMP_DIR)/synth $(FLOW_DIR)/synth.params \
+    $(VIEWS_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/.done
+	mkdir -p $(LOG_DIR)
+	TMPDIR=/tmp $(FLOW_ENV) DESIGN_FILES="$(DESIGN_FILES)" PTT_ENTRIES=$(PTT_ENTRIES) \
+	  CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) ABC_SCRIPT=$(FLOW_HOME)/scripts/abc_speed.script \
+	  SYNTH_NETLIST=$@ yosys -c $(FLOW_SCRIPTS)/synth.tcl -l $(LOG_DIR)/1_synth.log > /dev/null
+	@grep "synthesis:" $(LOG_DIR)/1_synth.log
+
+# Floorplan
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v $(STAMP_DIR)/floorplan $(VIEWS_DIR)/fakeregfile_128x64.lef
+	$(FLOW_ENV) SYNTH_NETLIST=$< SDC_FILE=constraints/dir_slice_func.sdc \
+	  $(OPENROAD) -log $(LOG_DIR)/2_floorplan.log $(FLOW_SCRIPTS)/floorplan.tcl
+
+# Placement
+place: $(FLOW_DIR)/3_place.odb
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb $(STAMP_DIR)/place
+	$(FLOW_ENV) SDC_FILE=constraints/dir_slice_func.sdc \
+	  $(OPENROAD) -log $(LOG_DIR)/3_place.log $(FLOW_SCRIPTS)/place.tcl
+	klayout -zz -r scripts/layout_image.py -rd def=$(FLOW_DIR)/3_place.def -rd png=$(REPORTS_DIR)/3_place.png \
+	  -rd platform=$(PLATFORM_DIR) -rd views=$(VIEWS_DIR)
+
+# Floorplan and scan check on the placed design
+check-floorplan: $(FLOW_DIR)/3_place.odb
+	DATABASE=$< SETTINGS=$(FLOW_SCRIPTS)/settings.tcl \
+	  $(OPENROAD) -log $(LOG_DIR)/check_floorplan.log scripts/check_floorplan.tcl
+
+# The check must run and fail on each bad case
+check-floorplan-cases: $(FLOW_DIR)/3_place.odb
+	for case in tests/cases/floorplan_*.tcl; do \
+	  log=$(LOG_DIR)/$$(basename $$case .tcl).log; \
+	  echo "check-floorplan-cases: $$case must fail"; \
+	  if DATABASE=$< SETTINGS=$(FLOW_SCRIPTS)/settings.tcl CASE=$$case \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "check-floorplan-cases: $$case passed the check"; exit 1; \
+	  fi; \
+	  grep -q "^floorplan check: .* [1-9][0-9]* failed" $$log || { echo "check-floorplan-cases: $$case did not run, see $$log"; exit 1; }; \
+	  grep "^FAIL" $$log; \
+	done
+
+# Early sign-off check of the placed design
+early: $(FLOW_DIR)/3_place.odb
+	signoff run signoff/dir_slice.toml --early $< --out $(FLOW_DIR)/early
+
+# Flow as run in CI
+ci-flow: place check-floorplan early

@@ -1,0 +1,3 @@
+# Signal routing allowed up to M9
+
+set max_routing_layer M9
