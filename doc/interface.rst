@@ -260,7 +260,7 @@ Registers are 32 bits at byte addresses, and ``cfg_addr[1:0]`` is ignored. An ad
      - RW
      - [5:0] tile ID in slot s of region r
 
-A write to ``SLOT_VALID[r]`` or ``SLOT[r][s]`` is refused while region r is enabled or draining. A write to ``REGION_ENABLE`` that would set the enable of a draining region leaves that bit clear and applies the other bits. A refused write sets ``STATUS[1]``.
+A write to ``SLOT_VALID[r]`` or ``SLOT[r][s]`` is refused while region r is enabled or draining. A write to ``REGION_ENABLE`` that would set the enable of a draining region leaves that bit clear and applies the other bits. A refused write sets ``STATUS[1]``. A write to a read-only register changes nothing and is not counted as refused.
 
 ``ECC_INJECT`` flips the named bits of the 64-bit codeword in the next array write made by a request, a busy entry or a victim included (not a write by a completion pass, a flush or the initialisation), and then clears itself. Bits 0 to 56 hold the entry and bits 57 to 63 the check bits. Only requests count in ``ECC_CORRECTED`` and ``ECC_UNCORRECTABLE``, each request at most once in each. A corrected way is written back only when the request changes that way, so a single-bit error that stays in the array is counted again by the next request to its set. A flush pass ignores every way of a set that has a double-bit error.
 
@@ -355,7 +355,7 @@ A request that needs a PTT entry (the column "PTT" below) when none is free is a
      - none
      - ``PUT_ACK`` at once
 
-A ``GETS`` or ``GETX`` that misses in a full set is answered ``RETRY``. If no way of the set is in BE, some way is not busy, and a PTT entry is free, it also evicts a victim: the first way that is not busy, counted cyclically from a victim pointer shared by all sets, which then points to the way after the victim. The victim becomes BE, its sharers are invalidated, and an M victim also gets a write-back order. Its final state is I. A miss in a set that has a way in BE evicts nothing, so several misses to one new line evict one way.
+A ``GETS`` or ``GETX`` that misses in a full set is answered ``RETRY``. If no way of the set is in BE, some way is not busy, and a PTT entry is free, it also evicts a victim: the first way that is not busy, counted cyclically from a victim pointer shared by all sets, which then points to the way after the victim. A core reset sets the pointer to way 0. The victim becomes BE, its sharers are invalidated, and an M victim also gets a write-back order. Its final state is I. A miss in a set that has a way in BE evicts nothing, so several misses to one new line evict one way.
 
 An entry in I, and a way that was never written since the initialisation, is free. The first free way in way order is taken.
 
@@ -385,7 +385,7 @@ Where requests meet
    * - two requests to one line, or one set
      - processed in arrival order; the later sees the earlier's update
    * - a request and the completion pass of its line
-     - the pass comes first if it entered the pipeline first; it enters within 2 + P cycles of its last condition, P being the passes ahead of it. For a request accepted earlier than that, the order is free.
+     - the pass comes first if it entered the pipeline first. A request accepted 3 + P cycles or more after the port transfer that gave the pass its last condition (the response, the completion, or the last ack, which adds up to 10 cycles in the ack queue) sees the pass, P being the passes still waiting. For a request accepted earlier, the order is free.
    * - two transactions finishing together
      - the order of their completion passes is free
    * - immediate responses and PTT responses
@@ -395,7 +395,7 @@ Where requests meet
    * - LLC orders
      - in lookup order; the order slot and PTT index chosen are free
    * - a register write and requests in flight
-     - the write takes effect before ``cfg_ack`` rises; for requests in the pipeline at that time the order is free
+     - the write takes effect before ``cfg_ack`` rises, so a request accepted after that sees it; for a request accepted earlier the order is free
    * - an ack and the completion pass of its own transaction
      - cannot meet: the pass waits for the last ack
 
@@ -407,7 +407,7 @@ The slice relies on these rules of the tiles, which the testbench's tiles follow
 1. A tile has at most one request outstanding for a line. It resends a ``GETS`` or ``GETX`` after ``RETRY`` while it still needs the line, and resends a ``PUTS`` or ``PUTM`` after ``RETRY`` until it gets ``PUT_ACK``.
 2. A tile acknowledges every invalidate exactly once, copying its PTT index, epoch and line address.
 3. A tile with a ``GETS`` or ``GETX`` outstanding for a line holds an invalidate for that line until any response to the request arrives (a grant, ``RETRY`` or ``ERROR``). It then applies the response and then the invalidate, and acknowledges, before it sends the request again. Because the response and invalidate links are unordered, a grant can arrive after an invalidate that a later request caused.
-4. A tile with a ``PUTS`` or ``PUTM`` outstanding applies an invalidate for that line at once and acknowledges it. Only ``PUT_ACK`` ends the ``PUT``. A resent ``PUT`` from a tile that is no longer a sharer or the owner gets ``PUT_ACK`` and changes nothing.
+4. A tile with a ``PUTS`` or ``PUTM`` outstanding applies an invalidate for that line at once and acknowledges it. Only ``PUT_ACK`` or ``ERROR`` ends the ``PUT``. A resent ``PUT`` from a tile that is no longer a sharer or the owner gets ``PUT_ACK`` and changes nothing.
 5. A tile keeps a dirty line until it has answered an invalidate for it or has received ``PUT_ACK``. An owner gives its data to the LLC slice under the write-back order that accompanies the invalidate or the ``PUTM``.
 6. A tile expects data from the LLC slice exactly when it sent its ``GETS`` or ``GETX`` while holding no copy of the line. Such a granted line is usable once both the grant and the data have arrived, and a held invalidate is applied only after both.
 
