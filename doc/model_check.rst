@@ -156,7 +156,7 @@ These are the figures of one ``make model`` run with 4 threads. The whole target
 Findings
 --------
 
-The models found three faults in the rules as first written. The models follow the corrected rule in each case, and each counterexample is to become a bench test.
+The models found three faults in the rules as first written. The models follow the corrected rule in each case, the interface specification carries it, and each counterexample is a directed test of the bench (``+test=evict`` for the first two, ``+test=backpressure`` and ``+test=workload`` for the third).
 
 Victim invalidate without the requester
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -197,7 +197,7 @@ These points are not stated in the specification and were decided while the mode
 * A tile expects data from the LLC slice exactly when it sent its GET while holding no copy. A ``GETX`` from S is an upgrade and gets no data. A held invalidate is applied only after the grant and its data are both in.
 * An owner hands its dirty data over when it gives up the line, with its ``PUTM`` or with its ack. The data waits at the tile until a write-back order takes it, whether that order comes from the ``PUTM`` itself or from a recall, a victim or a flush.
 * A completion pass frees its PTT entry in UP, so that a request one cycle behind it sees the entry free, as it would one at a time.
-* Same-set forwarding takes entries from WB, OUT and one register past OUT, because a read in the same cycle as the WB write returns the old word. The plan's stage table ends at OUT, so this register must be added in ``dir_update``.
+* Same-set forwarding takes entries from WB, OUT and one register past OUT, because a read in the same cycle as the WB write returns the old word. The plan's stage table ends at OUT, so ``dir_update`` keeps this third forwarding register.
 * The issue hold uses counts registered at the start of the cycle.
 * ``PUTM`` takes the same directory actions as ``PUTS``, so the pipeline model has ``PUTS`` alone.
 

@@ -1,0 +1,502 @@
+Directory slice plan
+====================
+
+The directory slice ``dir_slice`` is the coherence directory of one tile's home agent. It tracks the lines that are shared inside a programmable coherency region of up to 16 tiles and leaves private data untracked. Requests and invalidate acks arrive from the mesh router on the south edge. Each request is looked up in a 6-way directory of 256 sets, the entry is updated in the same pass, and the slice then sends invalidates and responses to the router and fetch or write-back orders to the LLC slice on the north edge. The block is one flat level on ASAP7, clocked by ``clk_core`` at 800 MHz, and the same layout is placed in all 64 tiles of the 8x8 mesh.
+
+The region scheme is the one described in the Invasive NoC project B5 overview, section Region-based cache coherence, and in the Invasive Computing Annual Report 2016, section Support of Region-based Cache Coherence. A region manager in every tile is programmed with the tiles of each region, and the directory sends invalidations only to tiles of the line's region. Because of this, an entry keeps one sharer bit for each of the 16 slots of its region instead of one for each of the 64 tiles, and the whole entry fits a 64-bit word. Invalidates leave as block-based multicast, one flit for each mesh row that holds a destination, as in the block-based multicast routing that the B5 overview lists among its publications. The ingress links use credit flow control as in the router of the same overview (section Approach).
+
+Ports, flits, orders, registers, the outcome of every request, the tile rules and the reset behaviour are defined in the interface specification. This plan describes how the block produces them, and it derives the sizes, margins and budgets of the implementation.
+
+Units and data flow
+-------------------
+
+A request flit is sampled into the input register of ``ingress_queue`` and written into its request queue in the next cycle. ``lookup_issue`` picks one operation a cycle and sends the read address to every bank, with the read enable to the six banks that hold the set. Each ``way_compare`` selects the bank that was read, corrects a single-bit error and compares the tag, while ``region_table`` looks up the requester slot. ``dir_update`` applies forwarding, decides the outcome, builds the new entry and writes it back. Its actions go to three places. An immediate response goes to the response queue of ``egress_buffer``. A transaction takes an entry of ``pending_table``, and its invalidates go through ``region_table``, which turns the sharer vector into a 64-bit destination mask, to ``inv_generator``. Its LLC order goes to ``mem_link``.
+
+Acks pass from the ack queue straight to ``pending_table``, which counts them. LLC completions reach ``pending_table`` through ``mem_link``. When a transaction has all it waits for, ``pending_table`` sends its response and then asks ``lookup_issue`` for a completion pass, which writes the final entry and frees the PTT entry. The PTT holds the final entry, so a completion pass does not read the array. Register accesses enter ``cfg_port`` on ``clk_cfg`` and are performed by ``cfg_regs`` in the core domain. ``cfg_regs`` holds the region enables and starts the region flush in ``lookup_issue``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 72
+
+   * - unit
+     - count
+     - placed
+   * - ``ingress_queue``
+     - 1
+     - band under the macro row, west half, over the request and ack pins
+   * - ``lookup_issue``
+     - 1
+     - band, centre
+   * - ``dir_bank``
+     - 12
+     - macro row along the north edge
+   * - ``way_compare``
+     - 6
+     - channel between the two banks of its way, not fenced
+   * - ``dir_update``
+     - 1
+     - central gap of the macro row and the band below it
+   * - ``mem_link``
+     - 1
+     - band, centre, below the central gap and the LLC pins
+   * - ``pending_table``, ``region_table``, ``inv_generator``, ``egress_buffer``
+     - 1 each
+     - band, east half, over the response and invalidate pins
+   * - ``cfg_port``, ``cfg_regs``
+     - 1 each
+     - west end, beside the register port pins
+
+``secded_encode`` and ``secded_decode`` are instantiated inside ``dir_update`` and ``way_compare``. SRAMs, clock gates and synchronizers are reached only through ``dir_bank``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which a request flit is sampled into the ingress input register. With an empty queue and every output ready, a request passes these stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 60 24
+
+   * - cycle
+     - stage
+     - work
+     - unit
+   * - 0
+     -
+     - flit sampled into the input register
+     - ``ingress_queue``
+   * - 1
+     -
+     - flit written into the 8-entry request queue
+     - ``ingress_queue``
+   * - 2
+     - IS
+     - pick the operation, issue holds, read address to the twelve banks and ``ren_in`` to the six that hold the set
+     - ``lookup_issue``
+   * - 3
+     - TC
+     - SRAM read, bank select, SEC-DED correction, tag compare, requester slot, set match against the two older writes
+     - ``dir_bank``, ``way_compare``, ``region_table``, ``dir_update``
+   * - 4
+     - UP
+     - forwarding of the write in WB, hit and victim, busy and region checks, outcome and ``RETRY``, PTT entry taken, new entry and actions
+     - ``dir_update``, ``pending_table``
+   * - 5
+     - WB
+     - check bits and ``ECC_INJECT``, array write, destination mask, response, invalidate and order pushed, PTT entry loaded, completion pass released
+     - ``dir_update``, ``region_table``, ``pending_table``
+   * - 6
+     - OUT
+     - first row flit or response loaded into the output register, PTT ack count loaded
+     - ``inv_generator``, ``egress_buffer``, ``pending_table``
+   * - 7
+     -
+     - first invalidate or response flit valid at the port
+     -
+
+The first flit is valid in cycle 7, one cycle inside the 8-cycle latency bound. The input register keeps every input port on a flop, so no clock gate takes its enable straight from a port, and it accounts for the cycle between acceptance and the queue write. The PTT ack count is the population count of the 64-bit destination mask. It is loaded in OUT, one cycle after WB, because the count behind the mask in WB failed setup by 1,363 ps at placement before repair (run record Placed timing: the ack count in write-back). It is still loaded before the first invalidate leaves, so no ack can arrive ahead of it.
+
+A request that needs a PTT entry takes it in UP, in the same cycle as the ``RETRY`` decision, and carries the index to WB. A request in UP one cycle later therefore never sees the same entry free. The other resources are checked in IS, and each check counts every operation in TC, UP and WB as a possible consumer of the resource. The issue order, the hold conditions and the rule that a full PTT never holds issue are those of the interface specification, section Resources and issue.
+
+Forwarding
+~~~~~~~~~~
+
+The array is written at the clock edge that ends WB, and a read sampled at that same edge returns the old word. An operation issued one, two or three cycles after another operation to the same set therefore reads a stale word. ``dir_update`` keeps the entries written by the last three operations (the WB register and two history registers) with their set and way. TC matches the set of each operation against the two older writes, which will be in the history registers when it reaches UP, and UP matches it against the WB register. The forwarded entry replaces the word of its way, and that way's tag compare is redone. Same-set operations issue back to back and never stall. Completion and flush passes are forwarded like requests, because they write the array too.
+
+Directory array
+---------------
+
+The directory holds 256 sets of 6 ways in twelve ``fakeregfile_128x64`` macros, two for each way. Set index bit 13 of the line address selects the bank, and bits [12:6] are the macro address. Only the bank named by bit 13 is read (``ren_in``), so a lookup reads six macros and writes at most one. Both macro ports are on ``clk_core`` and the write mask is tied on. TC selects the read bank with the registered bit 13 in each way's channel, beside the two macro pin fields.
+
+After a core reset the initialisation sweep writes all twelve banks at once, two sets of every way a cycle, which clears the array in 128 cycles.
+
+.. list-table:: Entry layout
+   :header-rows: 1
+   :widths: 20 16 10 54
+
+   * - field
+     - word bits
+     - width
+     - contents
+   * - tag
+     - [27:0]
+     - 28
+     - line address bits [41:14]
+   * - state
+     - [30:28]
+     - 3
+     - I 0, S 1, M 2, BG 4, BE 5
+   * - region
+     - [34:31]
+     - 4
+     - region of the entry
+   * - sharers
+     - [50:35]
+     - 16
+     - bit s for slot s of the region
+   * - PTT index
+     - [56:51]
+     - 6
+     - transaction of a busy entry, written only in busy entries
+   * - check
+     - [63:57]
+     - 7
+     - SEC-DED check bits
+
+The 57 entry bits need six Hamming check bits (2\ :sup:`6` = 64 covers 57 data bits, 6 check bits and the no-error case) and one overall parity bit for double-error detection, which makes the (64,57) code fill the 64-bit macro word exactly. I is encoded as 0, so the all-zero word that the sweep writes is a valid codeword. A BG entry carries the final sharers of its transaction, and a BE entry keeps the old ones until its completion pass.
+
+TC corrects each way before its tag compare, so a flipped tag bit never gives a false hit or miss. Only the way that the operation updates is written back. A corrected error in another way stays in the array and is corrected again at every lookup of that set until the way is written. The counting rules are those of the interface specification, section Register port.
+
+Every line of the slice has the same home bits (line address bits [5:0]), which the entry does not store. ``dir_update`` keeps them in a register loaded by every request, and uses them to rebuild the full line address of a victim or a flushed entry. A core reset clears the directory together with that register, so an entry always has a request behind it that loaded the register.
+
+Regions and invalidates
+-----------------------
+
+``region_table`` holds, for each of 16 regions, 16 slots of 6-bit tile IDs, a 16-bit slot-valid mask and an enable, all in flops (1,808 bits). In TC it finds the requester slot, the lowest valid slot holding the requester. In WB it turns a sharer vector into the 64-bit destination mask by decoding the tile ID of every slot whose sharer bit is set and OR-ing the results.
+
+``inv_generator`` queues lookups with their destination mask, line address and PTT index. For the lookup at the head of the queue it sends one 128-bit flit a cycle, one for each mesh row that has a destination, in ascending row order. The 64-bit mask fans out to all eight row selectors, and the generator sits beside ``region_table`` to keep that fan-out short.
+
+Clearing a region's enable starts the flush in ``lookup_issue``. The flush visits and ends as the interface specification, section Regions, describes, and its passes take turns with requests as section Resources and issue states. A flush pass evicts at most one entry of its set on each visit, and the remaining entries go on later visits.
+
+Pending transactions and order slots
+------------------------------------
+
+``pending_table`` has ``PTT_ENTRIES`` entries, 16 as built (see Sizes and margins). An entry holds the full line address, the requester and the response to send, the count of acks still expected, the final entry and the way that the completion pass writes, and flags for an open LLC order and for the response. Trial synthesis puts it at about 90 flops and 280 cells. An ack is matched by its PTT index, line address and epoch. A transaction ends as the interface specification states in section Directory entry, and its completion pass then writes the final entry.
+
+``mem_link`` tracks 32 order slots one by one. A slot holds its PTT index and is open from the order until its completion is taken. A completion is matched by its slot number and epoch.
+
+A PTT response is admitted to the response output as the interface specification, section Resources and issue, states. ``lookup_issue`` grants it when the output has room for it and for every request in TC, UP and WB, and issues no request while it waits. A PTT entry that waits for the response output does not stop the ack queue.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - item
+     - size
+     - derivation
+   * - request and ack queues
+     - 8 entries each
+     - A credit returns to the router no sooner than 5 cycles after the flit that used it was sent (input register, queue write, issue, credit pulse, the router's own register). A link runs at one flit a cycle while the depth is at least the turnaround, so 8 entries cover a turnaround of up to 8 cycles and leave 3 cycles for the router's side.
+   * - invalidate queue
+     - 8 lookups
+     - Issue counts the lookups in the queue and every operation in TC, UP and WB, and holds unless the one it issues fits too. A burst that needs more flits than lookups (six same-set ``GETX`` with sharers in two rows need 12 flits) fills the queue and holds issue, with nothing lost.
+   * - response output
+     - 16 flits
+     - The check counts the requests in TC, UP and WB and a waiting PTT response. With 8 flits the workload lost 4 cycles in 8,288 to issue holds and measured 999 lookups a kilocycle, so the depth was doubled.
+   * - LLC order queue
+     - 32 orders
+     - one place for each order slot, so the slot check covers it
+   * - order slots
+     - 32
+     - A slot is counted from the IS cycle of its request until its completion is taken, which is the LLC round trip plus about 5 cycles. At the round trip that the interface specification assumes (24 cycles) that is 29 cycles, so 32 slots carry a burst in which every lookup sends an order.
+   * - ``PTT_ENTRIES``
+     - 16
+     - The first synthesis at the planned 32 entries gave 56,208 cells, and one entry costs about 280 cells. Reaching the estimate of 50,000 cells would need about 22 fewer entries, which is below the allowed 16, so 16 is the allowed value nearest the estimate. The trials are listed in the run record Sizing runs: PTT_ENTRIES and the outline. A full PTT answers ``RETRY`` and never holds issue, so the size bounds the transactions in flight but not the lookup rate.
+   * - PTT index
+     - 6 bits
+     - holds up to 64 entries, above the largest allowed 48
+   * - ack count
+     - 5 bits
+     - A region has 16 slots, so a destination mask has at most 16 tiles and the count runs from 16 down to 0.
+   * - entry
+     - 57 + 7 bits
+     - tag 28, state 3, region 4, sharers 16, PTT index 6, and the SEC-DED check bits (see Directory array)
+   * - dropped-ack count
+     - 16 bits, saturating
+     - After a core reset up to 16 x ``PTT_ENTRIES`` old acks can still arrive, 256 at 16 entries and 768 at the largest allowed size.
+
+Each transaction ends with a completion pass, so at one lookup a cycle at most one request in two takes an entry, and an entry may on average live 2 x ``PTT_ENTRIES`` cycles (32 at 16 entries). A fetch holds its entry for about the LLC round trip plus 12 cycles (36 at 24), so a stream made only of fetches gets some ``RETRY`` answers at 16 entries. Those still count as lookups, and the workload keeps one lookup a cycle at this size (see Throughput and latency).
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - clock
+     - period
+     - drives
+   * - ``clk_core``
+     - 1.25 ns
+     - everything except the register port front end, both ports of every macro
+   * - ``clk_cfg``
+     - 20 ns
+     - ``cfg_port`` and scan chain 15, asynchronous to ``clk_core``
+
+Scan shift runs both clocks at 10 ns (see Scan and clock gating).
+
+Each reset is synchronized in its own domain and used synchronously, because the ASAP7 scan flops have no asynchronous reset. ``core_rst_n`` passes three stages of ``reset_sync``. The ingress ready levels and ``llc_cpl_ready`` are cleared from the second stage and the rest of the domain from the third, so every port is closed one cycle before the logic behind it enters reset. ``cfg_rst_n`` passes two stages in ``clk_cfg``, and a second ``reset_sync`` brings it into ``clk_core`` for the core side of the register handshake. What a reset of each domain alone does is specified in the interface specification, section Resets.
+
+The 4-bit epoch is a ``clk_core`` register outside the core reset. It is cleared in a cycle where both synchronized resets are asserted and advances when the core reset ends. The epoch tells apart the messages of the last 15 core resets. An ack or completion delayed across 16 core resets would be taken as current.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 28 14 14 44
+
+   * - signal
+     - from
+     - to
+     - scheme
+   * - register request level
+     - ``clk_cfg``
+     - ``clk_core``
+     - ``sync_2ff``
+   * - write flag, address, write data
+     - ``clk_cfg``
+     - ``clk_core``
+     - held by the handshake, qualified by the synchronized request
+   * - done level
+     - ``clk_core``
+     - ``clk_cfg``
+     - ``sync_2ff``
+   * - read data return register
+     - ``clk_core``
+     - ``clk_cfg``
+     - changes only on a completed access, qualified by the synchronized done level
+   * - ``core_rst_n``
+     - port
+     - ``clk_core``
+     - ``reset_sync``, three stages
+   * - ``cfg_rst_n``
+     - port
+     - ``clk_cfg`` and ``clk_core``
+     - ``reset_sync`` in each domain
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop (``SDFH``). The flow inserts 16 chains and stitches them by location, each chain in one clock domain, so no lockup latches are needed. Chain 15 holds the ``clk_cfg`` flops. Chains 0 to 14 share the ``clk_core`` flops, about 560 flops each at the 8,426 flops of the last synthesis. The chains invert, because the ASAP7 scan flops have only an inverted output, and they are not stitched yet. Stitch each synchronizer in stage order, so that a first stage feeds only its second stage in both modes. In the ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns.
+
+Register banks that load under an enable (the queue entries, the PTT entries, the region table and the order slots) are clocked through ``clock_gate``, which wraps an ``ICGx1`` cell with its test enable on ``scan_en``. The macro clocks are not gated, since ``ren_in`` and ``wen_in`` already decide whether a macro spends access energy.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+Utilization is the area of the standard cells after scan replacement, with ties and taps, plus the macro area, over the core area. It starts at 52 %, so the core area is
+
+.. math::
+
+   A_{core} = \frac{A_{synth} + N_{flop} \times 0.0729 + A_{tap} + 12 \times 280.9}{0.52}
+
+in um\ :sup:`2`. Here 0.0729 um\ :sup:`2` is the growth of a flop from ``DFFHQNx1`` to ``SDFHx1`` and 280.9 um\ :sup:`2` is one macro (8.36 x 33.6 um). The floorplan script computes these terms from the netlist at every run, so you can check the margin after any RTL change.
+
+.. list-table:: Core area from the last synthesis
+   :header-rows: 1
+   :widths: 60 40
+
+   * - term
+     - area (um\ :sup:`2`)
+   * - synthesized cells, ties included
+     - 6,504.8
+   * - scan swap of 8,426 flops
+     - 614.3
+   * - taps and end caps, estimated
+     - 120.4
+   * - twelve macros
+     - 3,370.8
+   * - sum
+     - 10,610.3
+   * - core at 52 %
+     - 20,404
+
+The core height is a whole number of 2.16 um steps (8 rows of 0.27 um), because that puts the M4 pins of a macro row flush with the core top on the M4 tracks. The die leaves 2.16 um north and south of the core and is 4:1. For the area above that gives an ideal core height of 69.8 um. The step below (69.12 um) would make the core too wide for a 4:1 die, so the core is 71.28 um high and 286.416 um wide (20,404 / 71.28, rounded up to a multiple of four sites). The die is then widened to exactly 4:1, which leaves about 8 um without cells at the east and west ends.
+
+.. list-table:: Outline as built
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - value
+   * - core
+     - 286.416 x 71.28 um
+   * - die
+     - 302.4 x 75.6 um
+   * - utilization at floorplan
+     - 51.88 %
+   * - utilization after placement
+     - 52.31 %
+   * - cells, synthesized
+     - 50,063
+   * - cells, placed (taps excluded)
+     - 51,248
+   * - flops, all ``SDFHx1``
+     - 8,426
+   * - SLVT share, synthesized and placed
+     - 19.2 % and 14.9 %
+   * - ``PTT_ENTRIES``
+     - 16
+
+These figures come from the placement run recorded in ``runs/`` (trial netlist). After RTL freeze the outline stays as it is and never grows.
+
+Macro row
+~~~~~~~~~
+
+The twelve macros stand in one row flush with the north core edge. Their pins are on the left edge on M4, so the two banks of a way face each other across a channel, bank 0 mirrored (MY) and bank 1 in R0, and the way's ``way_compare`` sits in the channel. Ways 0 to 2 are west of the centre and ways 3 to 5 east of it, and ``dir_update`` sits in the central gap. Neighbouring ways stand back to back with their pinless edges abutted. The macro width of 8.36 um is not a whole number of sites, so abutted means within one site (0.01 um as placed), and every macro origin stays on the site grid.
+
+.. list-table:: Row width
+   :header-rows: 1
+   :widths: 40 10 20 30
+
+   * - part
+     - count
+     - width (um)
+     - total (um)
+   * - macro
+     - 12
+     - 8.36
+     - 100.32
+   * - channel
+     - 6
+     - 15.02
+     - 90.12
+   * - central gap
+     - 1
+     - 20.04
+     - 20.04
+   * - row
+     -
+     -
+     - 210.48
+
+The row is centred in the core and leaves about 38 um at each end, the west end for the register port and the east end for egress logic. The comparator of an end way is 89 um from the centre.
+
+Each macro has a hard placement halo of 1.08 um (four rows). The platform's default halo of 10 um would leave nothing of a 15 um channel, so the floorplan script sets its own. A channel then holds 12.86 um of rows for the way's compare logic and for the hold buffers of 160 macro inputs (address, enables and write data of both banks). The channels get partial placement blockages of 55 % and the central gap one of 65 %, which are made soft after global placement. ``way_compare`` is not fenced, because global placement diverged with fences (GPL-0305). Part of the compare logic of ways 0 and 1 is placed outside its channel as a result.
+
+The band under the macro row is 71.28 - 33.6 = 37.68 um high. The register port and its crossing take the west end of the band.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 12 28
+
+   * - edge
+     - groups, west to east or south to north
+     - pins
+     - pitch and span as placed
+   * - south
+     - request 131, ack 67, response 130, invalidate 130
+     - 458
+     - 0.48 um, 94.6 um west half and 124.3 um east half
+   * - north
+     - LLC request 98, LLC completion 34
+     - 132
+     - 0.192 um, 25.2 um over the central gap
+   * - west
+     - scan 33, clocks and resets 4, register port 79
+     - 116
+     - 0.48 um, 55.2 um
+
+North and south pins are on M5 and west pins on M4. The pin script places each group at its requested pitch and falls back to a smaller whole number of tracks, never below two, when a group does not fit its span. The south pins are centred under the units that use them, request and ack under the west half and response and invalidate under the east half. The LLC pins may also run over the two neighbouring macros on M5, because the macros block only M1 to M4. The pin order is given in Tile integration, section Pin order.
+
+Power grid and IR drop
+----------------------
+
+The block grid has M1 rails with M2 followpins, and straps on M5, M6 and M7. At least one VDD and one VSS M5 strap crosses each macro, and a macro grid joins its M4 supply pins to M5. The block's power pins are its M7 straps, and every M7 strap runs the full height of the core. The tile's M8 and M9 mesh runs above the block, and the block is fed where its M7 straps cross the tile's M8 straps. The analysis assumes one VDD and one VSS M8 strap every 10.8 um, so no point of an M7 strap is more than 5.4 um from a feed. The sign-off configuration lists these crossings as the supply sources, because a grid fed over all of its top straps shows almost no drop.
+
+The static IR limit is 2 % of the supply per rail, counted from the tile's bumps to every cell. The drops of the tile mesh and of the block grid add, so the limit is shared. The block takes 0.5 % from its feed points, and the tile's mesh may drop 1.5 % from the bumps to those feed points. The tile gets the larger share because its mesh carries the current of the whole tile.
+
+Macro power follows the abstract model of the requirements, 2.5 mW for each accessed macro, with six reads and one write a lookup (17.5 mW at one lookup a cycle). The installed Liberty of ``fakeregfile_128x64`` charges 1.345 pJ on both edges of both clock pins whether the macro is accessed or not. The view script therefore writes the model into its run-time copy of the Liberty, 3.125 pJ on the rising edge of ``rclk`` while ``ren_in`` is high and of ``wclk`` while ``wen_in`` is high, and nothing otherwise. The workload's own access pattern then sets the macro power, and no fixed macro power is added. Every power and IR result that depends on this model is an estimate and is labelled as one. The block's measured power and drop are pending.
+
+Timing budgets
+--------------
+
+The clock period is 1,250 ps with 35 ps of setup and 8 ps of hold uncertainty, timed at SS (0.63 V, 100 C) with 5 % OCV, and hold is also checked at FF. Every output is driven from a flop, data inputs go straight into flops, and the ready inputs drive only the advance of their output register, so a port path crosses no pipeline logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 14 46
+
+   * - path
+     - outside
+     - inside
+     - estimate and remarks
+   * - router input to input register
+     - 500 ps
+     - 715 ps
+     - south pins under their queues
+   * - flop to router output
+     - 560 ps
+     - 655 ps
+     -
+   * - LLC completion input to flop
+     - 625 ps
+     - 590 ps
+     - about 40 um from the north pins through the central gap to ``mem_link``
+   * - flop to LLC request output
+     - 690 ps
+     - 525 ps
+     -
+   * - register port inputs and outputs
+     - 7 ns
+     - 12.97 ns
+     - ``clk_cfg`` at 20 ns
+   * - TC, macro clock to TC register
+     -
+     - 1,215 ps
+     - clock to read data 218 ps in the typical-only macro view, derated 10 %, then bank select, SEC-DED correction and tag compare in the channel
+   * - UP, TC register to WB register
+     -
+     - 1,215 ps
+     - forwarding, hit and victim, outcome and PTT allocation, with the wire from an end way
+   * - WB, WB register to output and PTT registers
+     -
+     - 1,215 ps
+     - region row select and destination mask into ``inv_generator``
+   * - SRAM input hold
+     -
+     - 50 ps at every corner
+     - two or three hold buffers an input, placed in the channel
+
+The same-set forward path is one cycle long and spans the macro row, because the forwarded entry meets the words of the end ways, so it is timed as part of UP. The correction sits in TC rather than in UP, which keeps UP for the forwarding and the state logic. Paths from a macro rest on its typical-only timing view, so their slack is an estimate.
+
+Placement at SS (ideal clocks, 5 % derates, 35 ps setup uncertainty) meets setup with a WNS and TNS of 0 and a worst slack of +14.1 ps. Hold shows -7.7 ps before the clock tree. The flow does not yet go past placement, so hold has not been repaired. The clock tree's skew and the routed wires must fit in the setup margin of the two worst paths below.
+
+.. list-table:: Worst placed paths
+   :header-rows: 1
+   :widths: 30 44 12 14
+
+   * - path
+     - from, to
+     - stage
+     - slack
+   * - destination mask
+     - ``ptt_region`` through the region row select into ``inv_generator`` ``held_mask``
+     - WB
+     - +14.1 ps
+   * - PTT allocation after a WB forward
+     - ``ptt_way`` through the forward match and ``ptt_allocate`` into ``pending_table`` ``valid``
+     - UP
+     - +14.5 ps
+
+Throughput and latency
+----------------------
+
+A lookup is any operation that passes the pipeline, a request or a completion or flush pass. The pipeline takes one a cycle when the outputs are not back-pressured and the traffic meets the condition stated in the interface specification, section Resources and issue. One invalidate flit and one response flit a lookup on average follow from each link carrying one flit a cycle. Same-set requests are included, through forwarding.
+
+The testbench run ``+test=workload`` drives a sustained mix that meets that condition, with every output ready and the LLC slice answering within the assumed round trip, and prints two figures. ``FIGURE lookups_per_kcycle N`` counts lookups over a steady-state window of 1,000 cycles or more, scaled to 1,000 cycles (``PERF_LOOKUPS`` and ``PERF_CYCLES`` give the same count). ``FIGURE latency_cycles N`` is the largest number of cycles from an accepted request flit (cycle 0) to its first invalidate or response flit at the port, over requests that were accepted while the request queue was empty, no completion or flush pass was waiting and every output was ready. The figures below are those of the bench run on the RTL at ``PTT_ENTRIES`` 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 30 14 20
+
+   * - target
+     - figure
+     - limit
+     - measured
+   * - one lookup a cycle
+     - ``bench_lookups_per_kcycle``
+     - at least 1,000
+     - 1,000
+   * - latency without contention
+     - ``bench_latency_cycles``
+     - at most 8
+     - 7
