@@ -49,6 +49,7 @@ views: $(VIEWS_DIR)/fakeregfile_128x64.lib
 
 $(VIEWS_DIR)/fakeregfile_128x64.lib $(VIEWS_DIR)/fakeregfile_128x64.lef &: $(STAMP_DIR)/views
 	tclsh scripts/make_views.tcl $(PLATFORM_DIR) $(VIEWS_DIR) fakeregfile_128x64
+	touch $(VIEWS_DIR)/fakeregfile_128x64.lib $(VIEWS_DIR)/fakeregfile_128x64.lef
 
 libs: $(LIB_DIR)/.done
 
@@ -115,4 +116,4 @@ early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/dir_slice.toml --early $< --out $(FLOW_DIR)/early
 
 # Flow as run in CI
-ci-flow: place check-floorplan early
+ci-flow: place check-floorplan check-floorplan-cases early
