@@ -116,7 +116,13 @@ module region_table (
       end else if (write_valid) begin
         valid_mask <= access_data[15:0];
       end else begin
-        row[6*address_slot +: 6] <= access_data[5:0];
+        // Decode the slot with constant part-selects. Yosys writes a variable one as a
+        // negative-offset part-select, which Verilator evaluates wrongly on the netlist.
+        for (int slot = 0; slot < 16; slot++) begin
+          if (address_slot == 4'(slot)) begin
+            row[6*slot +: 6] <= access_data[5:0];
+          end
+        end
       end
     end
 
