@@ -1097,7 +1097,8 @@ module dir_slice_tb;
     env.line_count = 0;
     env.line_of.delete();
     lines_r1_low = env.line_count;
-    for (int i = 0; i < 512; i++) void'(env.add_line(i % 128, 1 + i / 128, 1));
+    // Repeat the tag number in tag bits 18 and up, so that the high line address bits toggle
+    for (int i = 0; i < 512; i++) void'(env.add_line(i % 128, (1 + i / 128) * 32'h0004_0001, 1));
     lines_r1_high = env.line_count - 1;
     lines_r2_low = env.line_count;
     for (int i = 0; i < 256; i++) void'(env.add_line(128 + i % 32, 1 + i / 32, 2));
@@ -1311,6 +1312,22 @@ module dir_slice_tb;
       for (int s = 0; s < 16; s++) reg_expect(12'h400 + 12'(r * 64 + s * 4), {26'h0, env.slot_shadow[r][s]}, "SLOT");
     end
 
+    // Write a distinct tile to every slot of the idle regions, then restore them
+    $display("[%0d] slot sweep of regions 4 to 15", env.cycle);
+    for (int r = 4; r < 16; r++) begin
+      reg_write(12'h040 + 12'(r * 4), {16'h0, ~env.slot_valid_shadow[r]});
+      for (int s = 0; s < 16; s++) reg_write(12'h400 + 12'(r * 64 + s * 4), {26'h0, ~env.slot_shadow[r][s] ^ 6'(s)});
+    end
+    for (int r = 4; r < 16; r++) begin
+      reg_expect(12'h040 + 12'(r * 4), {16'h0, ~env.slot_valid_shadow[r]}, "SLOT_VALID sweep");
+      for (int s = 0; s < 16; s++) reg_expect(12'h400 + 12'(r * 64 + s * 4), {26'h0, ~env.slot_shadow[r][s] ^ 6'(s)}, "SLOT sweep");
+    end
+    for (int r = 4; r < 16; r++) begin
+      reg_write(12'h040 + 12'(r * 4), {16'h0, env.slot_valid_shadow[r]});
+      for (int s = 0; s < 16; s++) reg_write(12'h400 + 12'(r * 64 + s * 4), {26'h0, env.slot_shadow[r][s]});
+    end
+    reg_expect(REG_STATUS, 32'h1, "STATUS after the slot sweep");
+
     // Writable fields and reserved bits
     $display("[%0d] register writes", env.cycle);
     for (int s = 0; s < 16; s++) set_slot(5, s, (s * 7 + 3) % 64);
@@ -1472,24 +1489,28 @@ module dir_slice_tb;
     env.gen_rate = 80;
     env.gen_active = 1;
     wait_cycles(200);
-    requests0 = accepted_requests;
-    @(negedge clk_cfg);
-    cfg_write <= 1'b1;
-    cfg_addr <= 12'h040 + 12'(7 * 4);
-    cfg_wdata <= 32'h00ff;
-    cfg_req <= 1'b1;
-    repeat (2) @(negedge clk_cfg);
-    cfg_rst_n = 1'b0;
-    cfg_req <= 1'b0;
-    repeat (6) @(negedge clk_cfg);
-    if (accepted_requests == requests0) env.fail("core stopped during the register port reset");
-    cfg_rst_n = 1'b1;
-    reg_read(REG_ENABLE, data);
-    if (data !== 32'hf) env.fail($sformatf("first read after the register port reset returned %h", data));
-    reg_read(12'h040 + 12'(7 * 4), data);
-    if (data !== 32'h0 && data !== 32'h00ff) env.fail($sformatf("write cut by the register port reset left %h", data));
-    env.slot_valid_shadow[7] = data[15:0];
-    model.ctx.slot_valid[7] = data[15:0];
+
+    // Cut the write two cycles and then one cycle after its request
+    for (int delay = 2; delay >= 1; delay--) begin
+      requests0 = accepted_requests;
+      @(negedge clk_cfg);
+      cfg_write <= 1'b1;
+      cfg_addr <= 12'h040 + 12'(7 * 4);
+      cfg_wdata <= 32'h00ff;
+      cfg_req <= 1'b1;
+      repeat (delay) @(negedge clk_cfg);
+      cfg_rst_n = 1'b0;
+      cfg_req <= 1'b0;
+      repeat (6) @(negedge clk_cfg);
+      if (accepted_requests == requests0) env.fail("core stopped during the register port reset");
+      cfg_rst_n = 1'b1;
+      reg_read(REG_ENABLE, data);
+      if (data !== 32'hf) env.fail($sformatf("first read after the register port reset returned %h", data));
+      reg_read(12'h040 + 12'(7 * 4), data);
+      if (data !== 32'h0 && data !== 32'h00ff) env.fail($sformatf("write cut by the register port reset left %h", data));
+      env.slot_valid_shadow[7] = data[15:0];
+      model.ctx.slot_valid[7] = data[15:0];
+    end
     wait_cycles(200);
     env.gen_active = 0;
     quiesce("register port reset");
@@ -1570,6 +1591,23 @@ module dir_slice_tb;
       if (env.line_addr[id][13:6] != env.line_addr[line_c][13:6]) env.gen_lines.push_back(id);
     traffic(1500, 70);
     quiesce("ecc traffic");
+
+    // Correct a single-bit error in each way of a full set
+    $display("[%0d] single-bit error in each way", env.cycle);
+    env.auto_retry = 0;
+    for (int k = 0; k < 6; k++) make_sharer(2, lines_wide_low + k);
+    for (int k = 0; k < 6; k++) make_sharer(5, lines_wide_low + k);
+    quiesce("ecc way setup");
+    for (int k = 0; k < 6; k++) begin
+      reg_write(REG_ECC_INJECT, 32'h0000_0045);
+      model.arm_inject(64'h1 << 5, cfg_ack_cycle);
+      request_and_expect(5, lines_wide_low + k, OP_PUTS, RSP_PUT_ACK, "PUTS that writes a flipped tag bit");
+      quiesce("ecc way write");
+      request_and_expect(2, lines_wide_low + k, OP_GETX, RSP_GRANT_X, "upgrade over a corrected tag");
+      quiesce("ecc way corrected");
+    end
+    check_counters("single-bit error in each way");
+    env.auto_retry = 1;
   endtask
 
   task automatic test_reset();
@@ -1716,6 +1754,7 @@ module dir_slice_tb;
     int line_a = lines_r3_low;
     int line_b = lines_r3_low + 1;
     int line_x = lines_r6_low;
+    int line_z;
     int tiles[$];
     logic [31:0] data;
     env.auto_retry = 0;
@@ -1809,6 +1848,22 @@ module dir_slice_tb;
     request_and_expect(12, line_x, OP_GETX, RSP_GRANT_X, "GETX after the slot changed hands");
     if (env.tile_state[8][line_x] != ST_I) env.fail("old owner still holds the line");
     env.auto_retry = 1;
+
+    // Drain region 0 while region 1 keeps the PTT busy. The flush must pick the region 0 way
+    // out of a set that also holds a region 1 line.
+    $display("[%0d] region 0 disabled under traffic", env.cycle);
+    line_z = env.add_line(5, 100, 0);
+    make_sharer(1, lines_r1_low + 5);
+    make_sharer(2, line_z);
+    quiesce("region 0 line in a region 1 set");
+    env.gen_lines.delete();
+    env.gen_add(lines_r1_low, lines_r1_high);
+    env.gen_active = 1;
+    wait_cycles(300);
+    set_enable(16'h006e);
+    wait_drained(0, 20000);
+    env.gen_active = 0;
+    quiesce("region 0 drained");
   endtask
 
   task automatic test_ptt();

@@ -1,0 +1,84 @@
+Mutants: region slot writes lost in the Yosys-read RTL
+=====================================================
+
+The first mutant run stopped before drawing any mutant, because no run passed on the RTL as Yosys reads it, with no mutant switched on. The same testbench passed all 11 runs on the RTL itself.
+
+.. code-block:: text
+
+   BENCH FAIL SLOT: register 404 reads 00000000, expected 00000005 (test regs, cycle 12991)
+   BENCH FAIL response 00000000000000000000000004912844: response 00000000000000000000000004912844 that no request explains (test workload, cycle 12052)
+
+Cause
+-----
+
+The clock gates were suspected first, so the Verilator build of the netlist was repeated with a print on every rising edge of each gated clock. The region table gates opened on exactly the same edges in the RTL build and in the netlist build, so the gated flops were clocked correctly and took the wrong data. The netlist writes the slot update ``row[6*address_slot +: 6] <= access_data[5:0]`` as a 96-bit part-select of the 6-bit data word at offset ``-6*address_slot``. Out-of-range bits of that select are unknown and are masked off afterwards. Verilator 5.046 gets the negative offset wrong. In a small test with slot 1 and data 5, it returned ``001`` where Icarus returned the data at bits 6 to 11 (``140`` after the mask). Slot 0 has offset 0 and was written correctly, but every other slot of every region kept its old tile ID, so lookups and destination masks used stale rows.
+
+Fix
+---
+
+``region_table`` now decodes the slot in a loop with constant part-selects, so Yosys writes plain multiplexers. The function is unchanged, and the clock gate of each region is kept.
+
+With the fix, 10 of the 30 mutants drawn over all modules survived, several of them in logic that no run reached. The testbench gained these checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - added check
+   * - ``test=regs``
+     - Write a distinct tile to every slot of regions 4 to 15 and read them all back.
+   * - ``test=regions``
+     - Drain region 0 under region 1 traffic, with a region 0 line in a set that also holds a region 1 line.
+   * - ``test=ecc``
+     - Correct a single-bit tag error in each of the six ways of one full set.
+   * - ``test=reset``
+     - Cut a register write with the register port reset just after its request, as well as near its acknowledge.
+   * - all
+     - Region 1 tags repeat in tag bits 18 and up, so the high line address bits toggle.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bench on RTL
+     - mutants, all modules
+     - mutants, control logic
+   * - before the fix
+     - 11 of 11 pass
+     - not run (no run passes on the Yosys-read RTL)
+     - not run
+   * - after the RTL fix
+     - 11 of 11 pass
+     - 20 of 30
+     - 18 of 20
+   * - with the slot sweep and the region 0 drain
+     - 11 of 11 pass
+     - 22 of 30
+     - 19 of 20
+   * - with all the added checks
+     - 11 of 11 pass
+     - 26 of 30
+     - 19 of 20
+
+The bars are 26 of 30 and 14 of 20. The 11 runs take 29.9 s together (wall time of the final bench stage). These mutants still survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - probable reason it is not caught
+   * - way 0 ``parity`` stuck at 1 in ``secded_decode``
+     - It only flips a data bit of a word that is already uncorrectable, and every request to that set is answered ``ERROR``.
+   * - ``armed`` not cleared by the core reset in ``lookup_issue``
+     - The first flush visit of set 0 after the reset loads ``armed`` before any region can drain.
+   * - bit 0 inverted in the ``region_busy`` OR of ``pending_table``
+     - No run drains region 0 while one particular PTT entry stays open.
+   * - ``up_kind[1]`` stuck at 0 in ``up_pass`` of ``dir_update``
+     - Kind 3 is never issued.
+   * - ``!pending`` stuck at 1 in ``cfg_regs``
+     - The held words do not change while the request is pending, so it only loads the same values again.
+
+Gate-level simulation and coverage were not run here.
