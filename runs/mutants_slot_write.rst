@@ -1,5 +1,5 @@
 Mutants: region slot writes lost in the Yosys-read RTL
-=====================================================
+======================================================
 
 The first mutant run stopped before drawing any mutant, because no run passed on the RTL as Yosys reads it, with no mutant switched on. The same testbench passed all 11 runs on the RTL itself.
 
