@@ -1,5 +1,6 @@
 # Implementation flow of dir_slice
 
+FLOW_HOME     ?= /opt/orfs/flow
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
 FLOW_DIR      := $(BUILD)/flow
 VIEWS_DIR     := $(BUILD)/views
