@@ -56,3 +56,13 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - not run
      - 10,680 with macros
      - Trial netlist placement
+   * - trial netlist, slot write rewritten
+     - commit 90214d6, clean clone as in CI
+     - placement
+     - 0 (worst +42.2)
+     - 0
+     - -7.7
+     - not routed
+     - not run
+     - 10,657 with macros
+     - Trial netlist placement

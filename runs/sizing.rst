@@ -26,11 +26,16 @@ The first synthesis of the full RTL ran at the planned ``PTT_ENTRIES`` of 32 and
      - 51,035
      - 8,589
      - not counted
-   * - committed RTL
+   * - RTL of commit 9e797b5
      - 16
      - 50,063
      - 8,426
      - 51,248
+   * - RTL of commit 90214d6
+     - 16
+     - 49,695
+     - 8,426
+     - 50,855
 
 One PTT entry costs about 280 cells (90 flops), and placement adds about 2.5% to the synthesized count. Reaching 50,000 placed cells would need about 12 entries fewer than 24, which is below the allowed range, so ``PTT_ENTRIES`` is 16, the legal value nearest the plan's size. The workload still gives one lookup a cycle at 16 entries (see the README).
 
@@ -52,4 +57,4 @@ The outline is recomputed by ``flow/scripts/floorplan.tcl`` on every run from th
    * - sum, over 52%: core area
      - 20,404
 
-The core is 286.416 x 71.28 um and the die 302.4 x 75.6 um. The plan's first estimate was 282 x 70.5 um.
+These terms are those of commit 9e797b5, where the core is 286.416 x 71.28 um. At commit 90214d6 the cells, ties and taps come to 7,206.5 um2 after the swap, the core is 285.984 x 71.28 um (20,384.9 um2) and the die stays 302.4 x 75.6 um. The plan's first estimate was 282 x 70.5 um.

@@ -8,33 +8,33 @@ The picture is the placed trial netlist: the macro row along the north edge, eac
 
 ## Targets and results
 
-The design is **not signed off**. It has been taken through placement; clock tree, routing, GDS and the whole sign-off run are still to come. Figures come from commit 8b95780 (placement, `make ci-flow`) and from the sign-off bench check on the same RTL.
+The design is **not signed off**. It has been taken through placement; clock tree, routing, GDS and the whole sign-off run are still to come. Figures come from commit 90214d6, run in a clean clone as CI runs it (`make ci`: the sign-off bench and mutant checks, and the flow through placement). Every figure that passes through an SRAM macro rests on its typical-only view and is an estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput | at least 1000 lookups a kilocycle | 1000 | bench `+test=workload`, sign-off bench check |
+| throughput | at least 1000 lookups a kilocycle | 1000 (about half of them requests, the rest completion passes) | bench `+test=workload`, sign-off bench check |
 | latency, accepted request to first flit | at most 8 cycles | 7 | bench `+test=workload` |
-| placed cells | about 50,000 | 51,248 (taps excluded) | trial netlist placement |
+| placed cells | about 50,000 | 50,855 (taps excluded), 49,695 synthesized, 8,426 flops | trial netlist placement |
 | `PTT_ENTRIES` | 16 to 48, nearest 50,000 cells | 16 | Sizing runs |
-| starting utilization | 52% | 51.88% at floorplan, 52.31% placed | trial netlist placement |
-| aspect ratio | 4:1 | die 302.4 x 75.6 um (4.00:1), core 286.416 x 71.28 um | trial netlist placement |
-| clk_core setup, SS 0.63 V 100 C, 5% OCV | met | WNS 0 ps, worst +14.1 ps at placement, ideal clocks (estimate: typical-only SRAM view) | trial netlist placement |
+| starting utilization | 52% | 51.89% at floorplan, 52.28% placed | trial netlist placement |
+| aspect ratio | 4:1 | die 302.4 x 75.6 um (4.00:1), core 285.984 x 71.28 um | trial netlist placement |
+| clk_core setup, SS 0.63 V 100 C, 5% OCV | met | WNS 0 ps, TNS 0 ps, worst +42.2 ps at placement, ideal clocks (estimate) | trial netlist placement |
 | hold at FF, 8 ps uncertainty | met | not run (placement shows -7.7 ps at SS before the clock tree) | open |
-| SLVT share | at most 35% of cells | 19.2% synthesized, 14.9% placed | trial netlist placement |
+| SLVT share | at most 35% of cells | 19.0% synthesized, 14.6% placed | trial netlist placement |
 | signal routing | M2 to M7 | set in the flow, not routed yet | floorplan check |
 | static IR drop | 2% per rail | not run | open |
 | DRC, LVS | clean | not run | open |
-| mutants | 26 of 30, 14 of 20 | see Status | CI |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | sign-off mutant check in CI |
 
 ## Status
 
 Closed for the trial netlist: the interface specification and plan, the protocol model check (`make model`), the full RTL, the reference model and the self-checking testbench (eleven runs, all passing on the RTL in the sign-off bench check), constraints for both modes, and the flow through synthesis, floorplan and placement with the floorplan and early sign-off checks.
 
-Open, each listed in `signoff/pending` where sign-off judges it: mutants (see below), coverage and gate simulation (from RTL freeze), scan chain stitching, clock tree, routing, GDS, the whole sign-off run in both modes at both corners, power and IR, DRC and LVS, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC), which have no make target yet.
+Open: coverage and gate simulation (from RTL freeze), scan chain stitching, clock tree, routing, GDS, the whole sign-off run in both modes at both corners, power and IR, DRC and LVS, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC), which have no make target yet. None of these has been run, so `signoff/pending` has no rows yet; the first whole sign-off run will list every miss there. The bench's victim-pointer check is exact only in the directed `+test=evict`, because after random traffic it accepts any idle way, and five mutants survive (listed in the record of the mutant slot-write fault).
 
 ## Using the repository
 
-`.ci/run` is the test command. It calls `make ci`, which runs `signoff run signoff/dir_slice.toml --only lock,design,bench,mutants` beside `make ci-flow` (synthesis, floorplan and placement, the floorplan check and `signoff run --early` on the placed database). It takes about 15 minutes on 15 cores.
+`.ci/run` is the test command. It calls `make ci`, which runs `signoff run signoff/dir_slice.toml --only lock,design,bench,mutants` beside `make ci-flow` (synthesis, floorplan and placement, the floorplan check and `signoff run --early` on the placed database). It took 10 min 51 s on 15 cores for commit 90214d6.
 
 | target | what it does |
 |---|---|
