@@ -1,7 +1,7 @@
 Tile integration
 ================
 
-The directory slice is placed in the strip between the tile's LLC slice (north) and its mesh router (south), with its long edges facing them. The same layout is used in all 64 tiles. The block is 302.4 x 75.6 um with a core of 286.416 x 71.28 um, as derived in the directory slice plan, section Floorplan. That is the outline of the last placement run, and it is fixed at RTL freeze and never grows.
+The directory slice is placed in the strip between the tile's LLC slice (north) and its mesh router (south), with its long edges facing them. The same layout is used in all 64 tiles. The block is 302.4 x 75.6 um with a core of 285.984 x 71.28 um, as derived in the directory slice plan, section Floorplan. That is the outline of the trial netlist placement. It is fixed at RTL freeze and never grows after that.
 
 Ports by edge
 -------------

@@ -306,7 +306,7 @@ in um\ :sup:`2`. Here 0.0729 um\ :sup:`2` is the growth of a flop from ``DFFHQNx
    * - core at 52 %
      - 20,404
 
-The core height is a whole number of 2.16 um steps (8 rows of 0.27 um), because that puts the M4 pins of a macro row flush with the core top on the M4 tracks. The die leaves 2.16 um north and south of the core and is 4:1. For the area above that gives an ideal core height of 69.8 um. The step below (69.12 um) would make the core too wide for a 4:1 die, so the core is 71.28 um high and 286.416 um wide (20,404 / 71.28, rounded up to a multiple of four sites). The die is then widened to exactly 4:1, which leaves about 8 um without cells at the east and west ends.
+The core height is a whole number of 2.16 um steps (8 rows of 0.27 um), because that puts the M4 pins of a macro row flush with the core top on the M4 tracks. The die leaves 2.16 um north and south of the core and is 4:1. For the area above that gives an ideal core height of 69.8 um. The step below (69.12 um) would make the core too wide for a 4:1 die, so the core is 71.28 um high and 286.416 um wide (20,404 / 71.28, rounded up to a multiple of four sites). The die is then widened to exactly 4:1, which leaves about 8 um without cells at the east and west ends. The terms above are those of the first placement of the committed RTL. The table below is the trial netlist placement at commit 90214d6, after the region slot write was rewritten, where the core came out 0.432 um narrower.
 
 .. list-table:: Outline as built
    :header-rows: 1
@@ -315,21 +315,21 @@ The core height is a whole number of 2.16 um steps (8 rows of 0.27 um), because 
    * - item
      - value
    * - core
-     - 286.416 x 71.28 um
+     - 285.984 x 71.28 um
    * - die
      - 302.4 x 75.6 um
    * - utilization at floorplan
-     - 51.88 %
+     - 51.89 %
    * - utilization after placement
-     - 52.31 %
+     - 52.28 %
    * - cells, synthesized
-     - 50,063
+     - 49,695
    * - cells, placed (taps excluded)
-     - 51,248
+     - 50,855
    * - flops, all ``SDFHx1``
      - 8,426
    * - SLVT share, synthesized and placed
-     - 19.2 % and 14.9 %
+     - 19.0 % and 14.6 %
    * - ``PTT_ENTRIES``
      - 16
 
@@ -458,7 +458,7 @@ The clock period is 1,250 ps with 35 ps of setup and 8 ps of hold uncertainty, t
 
 The same-set forward path is one cycle long and spans the macro row, because the forwarded entry meets the words of the end ways, so it is timed as part of UP. The correction sits in TC rather than in UP, which keeps UP for the forwarding and the state logic. Paths from a macro rest on its typical-only timing view, so their slack is an estimate.
 
-Placement at SS (ideal clocks, 5 % derates, 35 ps setup uncertainty) meets setup with a WNS and TNS of 0 and a worst slack of +14.1 ps. Hold shows -7.7 ps before the clock tree. The flow does not yet go past placement, so hold has not been repaired. The clock tree's skew and the routed wires must fit in the setup margin of the two worst paths below.
+Placement at SS (ideal clocks, 5 % derates, 35 ps setup uncertainty) meets setup with a WNS and TNS of 0 and a worst slack of +42.2 ps at commit 90214d6 (+14.1 ps at the first placement of the committed RTL). Hold shows -7.7 ps before the clock tree. The flow does not yet go past placement, so hold has not been repaired. The clock tree's skew and the routed wires must fit in the setup margin of the worst paths below.
 
 .. list-table:: Worst placed paths
    :header-rows: 1
@@ -468,14 +468,18 @@ Placement at SS (ideal clocks, 5 % derates, 35 ps setup uncertainty) meets setup
      - from, to
      - stage
      - slack
-   * - destination mask
+   * - PTT allocation after a WB forward
+     - ``wb_write`` through the forward match and the PTT allocation into ``pending_table`` ``answered``
+     - UP
+     - +42.2 ps
+   * - LLC order of the write-back entry
+     - ``ptt_region`` into the ``mem_link`` order queue
+     - WB
+     - +59.9 ps
+   * - destination mask (first placement)
      - ``ptt_region`` through the region row select into ``inv_generator`` ``held_mask``
      - WB
      - +14.1 ps
-   * - PTT allocation after a WB forward
-     - ``ptt_way`` through the forward match and ``ptt_allocate`` into ``pending_table`` ``valid``
-     - UP
-     - +14.5 ps
 
 Throughput and latency
 ----------------------

@@ -40,7 +40,7 @@ The 256x64 figures are those of the installed kit's ``fakeram_256x64`` view.
 Area and floorplan
 ~~~~~~~~~~~~~~~~~~
 
-The macro area falls by 842 um\ :sup:`2`, but the block now has twice the macros, each with its halo and a pin field along one edge, in a narrow strip. The two banks of a way face each other across a 15.02 um channel with the way's comparator between them, bank 0 mirrored and bank 1 in R0, so that both pin fields open onto the channel. Neighbouring ways stand back to back, abutted within one site. With six channels and a 20.04 um central gap the row is 210.48 um wide and sits centred in the 286.416 x 71.28 um core, with about 38 um left at each end. The die is 302.4 x 75.6 um. The derivation is in the plan, section Floorplan. The macros are also lower (33.6 um against 42.0 um), which leaves a band of 37.68 um under the row for the logic.
+The macro area falls by 842 um\ :sup:`2`, but the block now has twice the macros, each with its halo and a pin field along one edge, in a narrow strip. The two banks of a way face each other across a 15.02 um channel with the way's comparator between them, bank 0 mirrored and bank 1 in R0, so that both pin fields open onto the channel. Neighbouring ways stand back to back, abutted within one site. With six channels and a 20.04 um central gap the row is 210.48 um wide and sits centred in the 285.984 x 71.28 um core, with about 38 um left at each end. The die is 302.4 x 75.6 um. The derivation is in the plan, section Floorplan. The macros are also lower (33.6 um against 42.0 um), which leaves a band of 37.68 um under the row for the logic.
 
 Timing
 ~~~~~~
