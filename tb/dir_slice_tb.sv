@@ -1903,6 +1903,12 @@ module dir_slice_tb;
     env.send_request(1, id, OP_GETS);
     expect_code(1, id, RSP_RETRY, "GETS miss with the PTT full", 60);
     request_and_expect(12, id, OP_PUTS, RSP_PUT_ACK, "PUTS miss with the PTT full");
+
+    // Drain an empty region 0 while region 1 transactions fill every PTT entry
+    $display("[%0d] region 0 drained beside a full PTT of region 1", env.cycle);
+    set_enable(16'h000e);
+    wait_drained(0, 4000);
+    set_enable(16'h000f);
     env.ack_hold = 0;
     for (int i = 0; i < ptt_entries; i++) expect_code(sharers_a[i], used[i], RSP_GRANT_X, "GETX after its acks");
     quiesce("PTT full");
