@@ -62,8 +62,12 @@ Results
      - 11 of 11 pass
      - 26 of 30
      - 19 of 20
+   * - with an empty region drained while the PTT is full
+     - 11 of 11 pass
+     - 27 of 30
+     - 19 of 20
 
-The bars are 26 of 30 and 14 of 20. The 11 runs take 29.9 s together (wall time of the final bench stage). These mutants still survive:
+The bars are 26 of 30 and 14 of 20. The 11 runs take 29.9 s together (wall time of the final bench stage). The ``region_busy`` mutant was then caught by a check in ``+test=ptt``: region 0, which holds no line, is disabled while all sixteen PTT entries hold region 1 transactions with their acks held back, and its draining bit must clear. A hand-made copy of the mutant fails that check ("region 0 still draining after 4000 cycles"). These mutants still survive, each for a reason worked out from the RTL and not proved:
 
 .. list-table::
    :header-rows: 1
@@ -71,14 +75,12 @@ The bars are 26 of 30 and 14 of 20. The 11 runs take 29.9 s together (wall time 
    * - mutant
      - probable reason it is not caught
    * - way 0 ``parity`` stuck at 1 in ``secded_decode``
-     - It only flips a data bit of a word that is already uncorrectable, and every request to that set is answered ``ERROR``.
+     - The corrected word differs only when the double-error flag is set, and then a request is answered ``ERROR`` with no write, a flush skips the set, and a completion pass does not read the array.
    * - ``armed`` not cleared by the core reset in ``lookup_issue``
-     - The first flush visit of set 0 after the reset loads ``armed`` before any region can drain.
-   * - bit 0 inverted in the ``region_busy`` OR of ``pending_table``
-     - No run drains region 0 while one particular PTT entry stays open.
+     - ``armed`` is read only with the flush result of set 255, and the same reset returns the flush to set 0, whose result rewrites ``armed`` first.
    * - ``up_kind[1]`` stuck at 0 in ``up_pass`` of ``dir_update``
-     - Kind 3 is never issued.
+     - It differs only for kind 3, which no issue path produces, and every use is gated by a valid operation.
    * - ``!pending`` stuck at 1 in ``cfg_regs``
-     - The held words do not change while the request is pending, so it only loads the same values again.
+     - It only captures the held words again in the two or three core cycles while an access is pending, and they cannot change then, because a new access needs the request level low for a whole ``clk_cfg`` edge.
 
 Gate-level simulation and coverage were not run here.

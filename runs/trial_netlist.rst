@@ -1,7 +1,7 @@
 Trial netlist placement
 =======================
 
-This run takes the committed RTL (``PTT_ENTRIES`` = 16) through synthesis, floorplan and placement with ``make ci-flow`` on 8 threads, in a clean clone of commit 90214d6 run as CI runs it. It is the run whose figures the README gives. An earlier run of the same flow at commit 8b95780, before the region slot write was rewritten, is listed beside it. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 35 ps setup and 8 ps hold uncertainty and ideal clocks, on placement parasitics. The SRAM view is typical only, with 10% derates, so every figure that passes through a macro is an estimate.
+This run takes the committed RTL (``PTT_ENTRIES`` = 16) through synthesis, floorplan and placement with ``make ci-flow`` on 8 threads, in a clean clone of commit 90214d6 run as CI runs it. It is the run whose figures the README gives. The same run in a clean clone of commit 4bda8ca, which changes only the testbench, gave the same figures to the last digit. An earlier run of the same flow at commit 8b95780, before the region slot write was rewritten, is listed beside it. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 35 ps setup and 8 ps hold uncertainty and ideal clocks, on placement parasitics. The SRAM view is typical only, with 10% derates, so every figure that passes through a macro is an estimate.
 
 .. image:: trial_place.png
 

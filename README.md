@@ -8,7 +8,7 @@ The picture is the placed trial netlist: the macro row along the north edge, eac
 
 ## Targets and results
 
-The design is **not signed off**. It has been taken through placement; clock tree, routing, GDS and the whole sign-off run are still to come. Figures come from commit 90214d6, run in a clean clone as CI runs it (`make ci`: the sign-off bench and mutant checks, and the flow through placement). Every figure that passes through an SRAM macro rests on its typical-only view and is an estimate.
+The design is **not signed off**. It has been taken through placement; clock tree, routing, GDS and the whole sign-off run are still to come. Figures come from commit 4bda8ca, run in a clean clone as CI runs it (`make ci`: the sign-off bench and mutant checks, and the flow through placement). Its flow figures are the same as those of commit 90214d6, which has the same RTL and flow. Every figure that passes through an SRAM macro rests on its typical-only view and is an estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -24,17 +24,17 @@ The design is **not signed off**. It has been taken through placement; clock tre
 | signal routing | M2 to M7 | set in the flow, not routed yet | floorplan check |
 | static IR drop | 2% per rail | not run | open |
 | DRC, LVS | clean | not run | open |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | sign-off mutant check in CI |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off mutant check in CI |
 
 ## Status
 
 Closed for the trial netlist: the interface specification and plan, the protocol model check (`make model`), the full RTL, the reference model and the self-checking testbench (eleven runs, all passing on the RTL in the sign-off bench check), constraints for both modes, and the flow through synthesis, floorplan and placement with the floorplan and early sign-off checks.
 
-Open: coverage and gate simulation (from RTL freeze), scan chain stitching, clock tree, routing, GDS, the whole sign-off run in both modes at both corners, power and IR, DRC and LVS, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC), which have no make target yet. None of these has been run, so `signoff/pending` has no rows yet; the first whole sign-off run will list every miss there. The bench's victim-pointer check is exact only in the directed `+test=evict`, because after random traffic it accepts any idle way, and five mutants survive (listed in the record of the mutant slot-write fault).
+Open: coverage and gate simulation (from RTL freeze), scan chain stitching, clock tree, routing, GDS, the whole sign-off run in both modes at both corners, power and IR, DRC and LVS, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC), which have no make target yet. None of these has been run, so `signoff/pending` has no rows yet; the first whole sign-off run will list every miss there. The bench's victim-pointer check is exact only in the directed `+test=evict`, because after random traffic it accepts any idle way, and four mutants survive, for reasons given in the record of the mutant slot-write fault.
 
 ## Using the repository
 
-`.ci/run` is the test command. It calls `make ci`, which runs `signoff run signoff/dir_slice.toml --only lock,design,bench,mutants` beside `make ci-flow` (synthesis, floorplan and placement, the floorplan check and `signoff run --early` on the placed database). It took 10 min 51 s on 15 cores for commit 90214d6.
+`.ci/run` is the test command. It calls `make ci`, which runs `signoff run signoff/dir_slice.toml --only lock,design,bench,mutants` beside `make ci-flow` (synthesis, floorplan and placement, the floorplan check and `signoff run --early` on the placed database). It took 10 min 48 s on 15 cores for commit 4bda8ca.
 
 | target | what it does |
 |---|---|
