@@ -19,7 +19,7 @@ FLOW_ENV      := FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(
                  VIEWS_DIR=$(VIEWS_DIR) LIB_DIR=$(LIB_DIR) REPORTS_DIR=$(REPORTS_DIR) \
                  DESIGN_TOP=$(DESIGN_TOP) THREADS=$(THREADS) FLOW_SCRIPTS=$(FLOW_SCRIPTS)
 
-.PHONY: views libs synth floorplan place check-floorplan check-floorplan-cases early ci-flow FORCE
+.PHONY: views libs synth floorplan place cts grt route eco fill final gds layout check-floorplan check-floorplan-cases early ci-flow FORCE
 
 # Content stamps
 # A stamp is rewritten only when the content of its sources changes, so a stage
@@ -42,7 +42,28 @@ $(STAMP_DIR)/floorplan: constraints/dir_slice_func.sdc $(FLOW_SCRIPTS)/floorplan
     $(FLOW_SCRIPTS)/load.tcl FORCE
 	$(write_stamp)
 
-$(STAMP_DIR)/place: $(FLOW_SCRIPTS)/place.tcl scripts/layout_image.py FORCE
+$(STAMP_DIR)/place: $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/scan_procs.tcl scripts/layout_image.py FORCE
+	$(write_stamp)
+
+$(STAMP_DIR)/cts: $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/scan_procs.tcl FORCE
+	$(write_stamp)
+
+$(STAMP_DIR)/grt: $(FLOW_SCRIPTS)/grt.tcl FORCE
+	$(write_stamp)
+
+$(STAMP_DIR)/route: $(FLOW_SCRIPTS)/drt.tcl FORCE
+	$(write_stamp)
+
+$(STAMP_DIR)/eco: $(FLOW_SCRIPTS)/eco.tcl FORCE
+	$(write_stamp)
+
+$(STAMP_DIR)/fill: $(FLOW_SCRIPTS)/fill.tcl FORCE
+	$(write_stamp)
+
+$(STAMP_DIR)/final: $(FLOW_SCRIPTS)/final.tcl FORCE
+	$(write_stamp)
+
+$(STAMP_DIR)/gds: scripts/layout_image.py FORCE
 	$(write_stamp)
 
 # Views and run-time libraries
@@ -93,6 +114,69 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb $(STAMP_DIR)/place
 	  $(OPENROAD) -log $(LOG_DIR)/3_place.log $(FLOW_SCRIPTS)/place.tcl
 	klayout -zz -r scripts/layout_image.py -rd def=$(FLOW_DIR)/3_place.def -rd png=$(REPORTS_DIR)/3_place.png \
 	  -rd platform=$(PLATFORM_DIR) -rd views=$(VIEWS_DIR)
+
+# Clock tree
+cts: $(FLOW_DIR)/4_cts.odb
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb $(STAMP_DIR)/cts
+	$(FLOW_ENV) SDC_FILE=constraints/dir_slice_func.sdc \
+	  $(OPENROAD) -log $(LOG_DIR)/4_cts.log $(FLOW_SCRIPTS)/cts.tcl
+
+# Global routing
+grt: $(FLOW_DIR)/5_1_grt.odb
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(STAMP_DIR)/grt
+	$(FLOW_ENV) SDC_FILE=constraints/dir_slice_func.sdc \
+	  $(OPENROAD) -log $(LOG_DIR)/5_1_grt.log $(FLOW_SCRIPTS)/grt.tcl
+
+# Detailed routing
+route: $(FLOW_DIR)/5_2_route.odb
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb $(STAMP_DIR)/route
+	$(FLOW_ENV) $(OPENROAD) -log $(LOG_DIR)/5_2_route.log $(FLOW_SCRIPTS)/drt.tcl
+
+# Timing ECO on the routed database
+eco: $(FLOW_DIR)/5_3_eco.odb
+
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(STAMP_DIR)/eco
+	$(FLOW_ENV) SDC_FILE=constraints/dir_slice_func.sdc \
+	  $(OPENROAD) -log $(LOG_DIR)/5_3_eco.log $(FLOW_SCRIPTS)/eco.tcl
+
+# Filler cells
+fill: $(FLOW_DIR)/5_4_fill.odb
+
+$(FLOW_DIR)/5_4_fill.odb: $(FLOW_DIR)/5_3_eco.odb $(STAMP_DIR)/fill
+	$(FLOW_ENV) $(OPENROAD) -log $(LOG_DIR)/5_4_fill.log $(FLOW_SCRIPTS)/fill.tcl
+
+# Final database, netlist, DEF and parasitics
+final: $(FLOW_DIR)/6_final.odb
+
+$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef &: \
+    $(FLOW_DIR)/5_4_fill.odb $(STAMP_DIR)/final
+	$(FLOW_ENV) SDC_FILE=constraints/dir_slice_func.sdc \
+	  $(OPENROAD) -log $(LOG_DIR)/6_final.log $(FLOW_SCRIPTS)/final.tcl
+
+# GDS streamed with the platform's layer map
+# The fakeregfile has no layout, so its cell is allowed to stay empty.
+gds: $(FLOW_DIR)/6_final.gds
+
+$(FLOW_DIR)/klayout.lyt: $(VIEWS_DIR)/fakeregfile_128x64.lef
+	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOW_DIR)/klayout_tech.lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ \
+	  --lef-files $(FLOW_DIR)/klayout_tech.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(VIEWS_DIR)/fakeregfile_128x64.lef \
+	  --reference-dir $(FLOW_DIR)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/klayout.lyt $(STAMP_DIR)/gds
+	GDS_ALLOW_EMPTY='fakeregfile_128x64' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(FLOW_DIR)/6_final.def \
+	  -rd in_files="$(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/6_gds.log 2>&1 || { tail -20 $(LOG_DIR)/6_gds.log; exit 1; }
+	klayout -zz -r scripts/layout_image.py -rd def=$(FLOW_DIR)/6_final.def -rd png=$(REPORTS_DIR)/6_final.png \
+	  -rd platform=$(PLATFORM_DIR) -rd views=$(VIEWS_DIR)
+
+# Every layout stage to GDS
+layout: gds
 
 # Floorplan and scan check on the placed design
 check-floorplan: $(FLOW_DIR)/3_place.odb

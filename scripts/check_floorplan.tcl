@@ -248,6 +248,144 @@ foreach inst [$block getInsts] {
 judge [expr {[llength $plain] == 0 && $scan_flops > 0}] scan/flops \
     "$scan_flops scan flops, [llength $plain] other flops or latches [lrange $plain 0 4]"
 
+# Scan chains: 16 chains from scan_in to scan_out, each in one clock domain
+# The check walks the SI pins from each scan input through buffers, so it reads the stitched
+# database and not the stitcher's own list.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+proc clock_port {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|CKBUF|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+proc is_buffer {inst} {
+    return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+proc scan_loads {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets current]
+        foreach bterm [$current getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend found [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend found [list flop $inst]
+            } elseif {[is_buffer $inst]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+proc fan_in_sources {net depth} {
+    set sources {}
+    foreach bterm [$net getBTerms] {
+        lappend sources [list port [$bterm getName]]
+    }
+    set driver [driver_of $net]
+    if {$driver ne ""} {
+        set inst [$driver getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend sources [list flop $inst]
+        } elseif {$depth > 0} {
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend sources {*}[fan_in_sources [$input getNet] [expr {$depth - 1}]]
+                }
+            }
+        }
+    }
+    return $sources
+}
+# Synchronizer first stages: fed from an asynchronous port or the other domain
+proc first_stage {inst} {
+    set domain [clock_port [[$inst findITerm CLK] getNet]]
+    foreach source [fan_in_sources [[$inst findITerm D] getNet] 3] {
+        lassign $source kind object
+        if {$kind eq "port" && $object in {core_rst_n cfg_rst_n}} {
+            return 1
+        }
+        if {$kind eq "flop" && [clock_port [[$object findITerm CLK] getNet]] ne $domain} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set chain_count 16
+set chained [dict create]
+set chain_lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops {}
+    set end ""
+    set problem ""
+    while {$problem eq ""} {
+        set loads [scan_loads $net]
+        if {[llength $loads] != 1} {
+            set problem "[llength $loads] scan loads after [llength $flops] flops"
+            break
+        }
+        lassign [lindex $loads 0] kind object
+        if {$kind eq "port"} {
+            set end $object
+            break
+        }
+        if {[dict exists $chained $object]} {
+            set problem "[$object getName] is on two chains"
+            break
+        }
+        dict set chained $object $chain
+        lappend flops $object
+        set net [[$object findITerm QN] getNet]
+    }
+    lappend chain_lengths [llength $flops]
+    if {$problem eq "" && $end ne "scan_out\[$chain\]"} {
+        set problem "ends on port $end"
+    }
+    set domains [lsort -unique [lmap flop $flops {clock_port [[$flop findITerm CLK] getNet]}]]
+    set expected [expr {$chain == $chain_count - 1 ? "clk_cfg" : "clk_core"}]
+    judge [expr {$problem eq "" && $domains eq $expected}] scan/chain$chain \
+        "[llength $flops] flops on [join $domains {, }], expected $expected only[expr {$problem eq "" ? "" : ", $problem"}]"
+    if {[llength $flops] > 0} {
+        set last [lindex $flops end]
+        judge [expr {![first_stage $last]}] scan/end$chain \
+            "last flop [string map {\\ ""} [$last getName]] takes no asynchronous port or other domain"
+    }
+}
+judge [expr {[dict size $chained] == $scan_flops}] scan/stitched \
+    "[dict size $chained] of $scan_flops scan flops on the $chain_count chains ([join $chain_lengths { }])"
+
 # Routing layers in the settings and, once placed, in the database
 judge [expr {$min_routing_layer eq "M2" && $max_routing_layer eq "M7"}] routing/settings \
     "$min_routing_layer to $max_routing_layer, expected M2 to M7"

@@ -1,4 +1,4 @@
-# Libraries at the slow corner
+# Libraries
 
 set platform_dir $::env(PLATFORM_DIR)
 set views_dir $::env(VIEWS_DIR)
@@ -13,8 +13,25 @@ if {[ord::get_db_tech] eq "NULL"} {
     read_lef $views_dir/fakeregfile_128x64.lef
 }
 
-# Read the slow Liberty, standard cells first so that ps and fF stay the units
-foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_SS_nldm_2*.lib]] {
-    read_liberty $lib
+# Read the slow Liberty, or the slow and fast with timing_corners set
+# Standard cells go first so that ps and fF stay the units. The SRAM view is typical only and
+# serves both corners, with the derates of the SDC.
+if {![info exists timing_corners]} {
+    foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_SS_nldm_2*.lib]] {
+        read_liberty $lib
+    }
+    read_liberty $views_dir/fakeregfile_128x64.lib
+} else {
+    define_corners {*}$timing_corners
+    foreach corner $timing_corners {
+        set tag [dict get {slow SS fast FF} $corner]
+        foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${tag}_nldm_2*.lib]] {
+            # Skip the later fast SIMPLE release, whose arcs differ from the slow one's
+            if {[string match *_250407.lib $lib]} {
+                continue
+            }
+            read_liberty -corner $corner $lib
+        }
+        read_liberty -corner $corner $views_dir/fakeregfile_128x64.lib
+    }
 }
-read_liberty $views_dir/fakeregfile_128x64.lib

@@ -23,6 +23,15 @@ set_max_fanout $max_fanout [current_design]
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 write_db $::env(FLOW_DIR)/3_1_global_place.odb
 
+# Stitch the scan chains by location
+source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Buffer every port
+# buffer_ports passes over an input under case analysis, so scan_en is freed for it.
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports scan_en]
+
 # Soften the channel blockages
 # The detailed placer and check_placement take a partial blockage for a hard one, and no cell
 # can leave a 33 um deep channel within the legalizer's window. The density limits have done
@@ -68,3 +77,4 @@ report_cell_usage -file $reports_dir/3_place_cells.rpt
 
 write_db $::env(FLOW_DIR)/3_place.odb
 write_def $::env(FLOW_DIR)/3_place.def
+write_verilog $::env(FLOW_DIR)/3_place.v

@@ -1,0 +1,194 @@
+# Clock tree of dir_slice
+
+source $::env(FLOW_SCRIPTS)/settings.tcl
+
+# Clock tree settings
+set clock_estimate_layer M5
+set macro_clock_pin_names {wclk rclk}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_buffer_delay 25
+set macro_lead 60
+set distance_weight 0.5
+set hold_margin 10
+
+set timing_corners {slow fast}
+read_db $::env(FLOW_DIR)/3_place.odb
+source $::env(FLOW_SCRIPTS)/load.tcl
+set_thread_count $::env(THREADS)
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_dont_use $dont_use_cells
+set reports_dir $::env(REPORTS_DIR)
+set block [ord::get_db_block]
+
+# Estimate clock wires on M5
+# The platform's clock estimate is the M2/M3 resistance, about three times that of the M5
+# wires that the tree is routed on, and it makes the builder insert too many levels.
+set_wire_rc -clock -layer $clock_estimate_layer
+
+# Take the SRAM clock pins off the tree
+# The builder gives macros a tree of their own, balanced apart from the registers that launch
+# into them. They are clocked from the register tree once it is built.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach pin $macro_clock_pin_names {
+        set iterm [$inst findITerm $pin]
+        if {[[$iterm getNet] getName] ne "clk_core"} {
+            error "cts: [$inst getName]/$pin is not on clk_core"
+        }
+        $iterm disconnect
+        lappend macro_clock_pins $iterm
+    }
+}
+puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
+
+# Build the trees
+# Dummy loads are left out, because the builder finds no master for its dummy inverter with
+# two corners loaded (CTS-0118).
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# Time the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Find the register latency of the core clock
+set latencies {}
+foreach pin [get_pins -hierarchical */CLK] {
+    if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        set arrival [get_property $pin arrival_max_rise]
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] == 1 && [get_property $clocks name] eq "clk_core" && $arrival ne "INF"} {
+            lappend latencies $arrival
+        }
+    }
+}
+set latencies [lsort -real $latencies]
+set register_latency [lindex $latencies [expr {[llength $latencies] / 2}]]
+puts [format "cts: clk_core register latency %.1f to %.1f ps, median %.1f ps" \
+    [lindex $latencies 0] [lindex $latencies end] $register_latency]
+
+# Find the buffers of the ungated core tree
+proc net_root {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+set taps {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {[net_root $net] eq "clk_core"} {
+        set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+        lappend taps [list $net $arrival {*}[[$inst getBBox] xMin] [[$inst getBBox] yMin]]
+    }
+}
+puts "cts: [llength $taps] tap points on the ungated clk_core tree"
+
+# Clock each SRAM through a buffer of its own, ahead of the registers
+# A macro clock pin loads 25 fF, so the pins get their own buffer at the macro's edge rather
+# than a register leaf. It taps the tree where the macro clock comes out about macro_lead
+# ahead of the register median: the address and data inputs then meet the macro's 50 ps hold
+# without hold buffers, and the read path into the tag compare gains the same time.
+set macro_target [expr {$register_latency - $macro_lead}]
+set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pins [lmap pin $macro_clock_pin_names {$inst findITerm $pin}]
+    set pin_box [[lindex $pins 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best ""
+    set best_cost 0
+    foreach tap $taps {
+        lassign $tap net arrival x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+        set cost [expr {abs($arrival + $macro_buffer_delay - $macro_target) + $distance_weight * $distance}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best [list $net $arrival $distance]
+            set best_cost $cost
+        }
+    }
+    lassign $best net arrival distance
+    set buffer [odb::dbInst_create $block $macro_buffer_master "macro_clkbuf_[string map {\\ "" [ _ ] "" . _} [$inst getName]]"]
+    set macro_box [$inst getBBox]
+    set side [expr {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax]) ? -1 : 1}]
+    $buffer setLocation [expr {$pin_x + $side * 3000}] $pin_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set macro_net [odb::dbNet_create $block "[$buffer getName]_clk"]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm Y] connect $macro_net
+    foreach pin $pins {
+        $pin connect $macro_net
+    }
+    puts [format "cts: %s on %s at %.1f ps, %.1f um away" [$inst getName] [$net getName] $arrival $distance]
+}
+detailed_placement
+global_connect
+
+# Order each scan chain by clock leaf
+source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
+
+write_db $::env(FLOW_DIR)/4_1_cts_tree.odb
+
+# Source the constraints again for the finished tree
+# The port budgets count from the mean clock arrival, which the SDC reads from the tree.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $reports_dir/4_cts_skew_before_repair.rpt
+
+# Repair setup and hold at both corners
+# scan_en is freed so that the shift paths from QN to SI, which are the shortest in the
+# block, get hold repair too. Its own paths to the SE pins are never timed in sign-off, where
+# each mode holds it constant, so they are false here.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+repair_design
+repair_timing -setup -max_passes $repair_passes -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+set_case_analysis 0 [get_ports scan_en]
+
+# Legalize the new cells
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# Report timing at both corners
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $reports_dir/4_cts_skew.rpt
+report_clock_latency -digits 1 > $reports_dir/4_cts_latency.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports_dir/4_cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports_dir/4_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/4_cts_electrical.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+report_cell_usage -file $reports_dir/4_cts_cells.rpt
+
+write_db $::env(FLOW_DIR)/4_cts.odb

@@ -1,0 +1,94 @@
+# Timing ECO on the routed dir_slice
+
+source $::env(FLOW_SCRIPTS)/settings.tcl
+
+# ECO settings
+set clock_min_layer M4
+set eco_hold_target 5
+
+set timing_corners {slow fast}
+read_db $::env(FLOW_DIR)/5_2_route.odb
+source $::env(FLOW_SCRIPTS)/load.tcl
+set_thread_count $::env(THREADS)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+set_dont_use $dont_use_cells
+set reports_dir $::env(REPORTS_DIR)
+set block [ord::get_db_block]
+
+# Time the routed wires
+# scan_en is freed so that shift paths are judged and repaired too.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+unset_case_analysis [get_ports scan_en]
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+puts [format "eco: routed worst setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+
+# Leave a clean database as it is
+if {$setup_before >= 0 && $hold_before >= $eco_hold_target} {
+    puts "eco: nothing to repair"
+    write_db $::env(FLOW_DIR)/5_3_eco.odb
+    exit
+}
+
+# Record the cells as routed
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair on the extracted wires
+global_route -start_incremental
+repair_timing -setup -max_passes $repair_passes -skip_last_gasp
+repair_timing -hold -hold_margin $eco_hold_target -max_buffer_percent 5
+
+# Legalize only the new and resized cells
+proc unchanged {inst} {
+    set name [$inst getName]
+    return [expr {[dict exists $::before $name]
+        && [dict get $::before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]}]
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Take the wires off every net whose pins moved or changed
+set touched [dict create]
+foreach inst [$block getInsts] {
+    if {[unchanged $inst]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+global_connect
+
+# Route the changed nets
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -output_drc $reports_dir/5_3_eco_drc.rpt -verbose 1
+
+write_db $::env(FLOW_DIR)/5_3_eco.odb
