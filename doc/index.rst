@@ -12,5 +12,6 @@ The interface specification is the contract between the RTL, the testbench and t
    plan
    design_review
    integration
+   handoff
    rebank
    model_check

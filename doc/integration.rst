@@ -102,7 +102,7 @@ The block is built with ``PTT_ENTRIES`` set to 16, so ``ID[7:0]`` reads 16 and a
 Hand-off views
 --------------
 
-You build the views with the make targets below, into ``build/handoff/``. None of these targets exists yet, and no view has been built.
+You build the views with the make targets below, into ``build/handoff/``, from the final database. ``make handoff`` builds all of them, and the hand-off guide describes each file.
 
 .. list-table::
    :header-rows: 1
@@ -112,22 +112,22 @@ You build the views with the make targets below, into ``build/handoff/``. None o
      - make target
      - contents
    * - GDS
-     - ``make gds``
+     - ``make handoff-gds``
      - Final layout. The kit's ``fakeregfile_128x64`` has no layout, so its twelve instances are empty cells in the GDS.
    * - LEF abstract
-     - ``make lef``
+     - ``make handoff-lef``
      - Outline, pins in the order above, VDD and VSS pins on the M7 straps, and obstructions on M1 to M7.
    * - Liberty timing model
-     - ``make liberty``
+     - ``make handoff-liberty``
      - One file for the slow corner (SS, 0.63 V, 100 C) and one for the fast corner (FF), each written in a session with only that corner loaded, from an SDC without ``set_driving_cell``. A driving cell on the clock port would be counted into every arc, and with several corners loaded every view would get the slow clock-to-output.
    * - netlist
-     - ``make netlist``
+     - ``make handoff-netlist``
      - Final Verilog netlist with scan.
    * - SPEF
-     - ``make spef``
+     - ``make handoff-spef``
      - Extracted parasitics for each corner.
    * - SDC
-     - ``make sdc``
+     - ``make handoff-sdc``
      - The block's constraints for the ``func`` and ``shift`` modes.
 
 ``make views`` already builds the SRAM views that the flow reads, so it does not build these. Every port path of the block starts or ends at a flop, so no arc of the Liberty model passes through a macro, whose own timing view exists only at the typical corner.

@@ -1,0 +1,126 @@
+Hand-off views
+==============
+
+The directory slice is handed to chip integration as a hard block, the same layout in all 64 tiles. You build its views from the final database (``build/flow/6_final.odb``) with ``make handoff``, which writes them to ``build/handoff/``. None of these files is committed. The flow scripts and this page are the record of how they are made.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - file
+     - contents
+   * - ``dir_slice.gds``
+     - the layout as streamed by the flow (``build/flow/6_final.gds``). The kit's ``fakeregfile_128x64`` has no layout, so its twelve instances are empty cells.
+   * - ``dir_slice.lef``
+     - the LEF abstract: outline, signal pins, VDD and VSS pins on the M7 straps, and one obstruction over the whole outline on each layer from M1 to M7
+   * - ``dir_slice.v``
+     - the netlist for timing and simulation, without supply ports and without taps, fillers and decaps
+   * - ``dir_slice_pg.v``
+     - the netlist for LVS and power analysis, with VDD and VSS on every instance, taps and fillers included
+   * - ``dir_slice.def``
+     - the placed and routed design
+   * - ``slow/dir_slice.lib``, ``fast/dir_slice.lib``
+     - the timing model of each corner, cell ``dir_slice`` in library ``dir_slice_slow`` or ``dir_slice_fast``
+   * - ``slow/dir_slice.spef``, ``fast/dir_slice.spef``
+     - the extracted parasitics of each corner
+   * - ``dir_slice_func.sdc``, ``dir_slice_shift.sdc``
+     - the block's constraints in the functional and scan shift modes, resolved on the layout
+   * - ``logs/``
+     - one log for each tool session
+
+The slow corner is SS at 0.63 V and 100 C, and the fast corner FF at 0.77 V and 0 C, both from the kit's NLDM Liberty. The SRAM view exists at the typical corner only, so both corners read it as it is. Every figure that passes through an SRAM is therefore an estimate. No arc of the timing models passes through a macro, because every port path of the block starts or ends at a flop.
+
+Building the views
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - make target
+     - what it builds
+   * - ``make handoff``
+     - every view below
+   * - ``make handoff-netlist``, ``make handoff-lef``
+     - both netlists, the DEF and the LEF abstract, in one session
+   * - ``make handoff-gds``
+     - the GDS copy
+   * - ``make handoff-spef``
+     - the SPEF of each corner
+   * - ``make handoff-liberty``
+     - the timing model of each corner, one session a corner
+   * - ``make handoff-sdc``
+     - the SDC of each mode
+   * - ``make check-handoff``
+     - the pin check of the abstract and the model check
+   * - ``make check-handoff-cases``
+     - both checks on the bad cases in ``tests/cases/``, each of which must fail
+
+``HANDOFF_DB`` names the database and ``HANDOFF_GDS`` the layout, by default ``build/flow/6_final.odb`` and the GDS of the same name. The targets follow the flow's make variables, so keep ``THREADS`` at the count you are allowed.
+
+Timing models
+-------------
+
+Each corner's model is written by ``write_timing_model`` in an OpenROAD session that has loaded that corner's standard cells, the SRAM view and no other corner. With two corners loaded in one session, the fast model gets the slow clock-to-output, which hides hold misses at the tile.
+
+The session reads the corner's SPEF and the functional constraints (``constraints/dir_slice_func.sdc``) with every ``set_driving_cell`` line left out. ``write_timing_model`` counts the driving cell of the clock port into every arc. On the first clock tree checkpoint (``4_1_cts_tree.odb``, with placement parasitics) it added 19 ps to the clock-to-output of ``rtr_rsp_valid`` at the slow corner (700.0 ps against 680.7 ps). ``set ::clock_tree_built 1`` comes before the SDC, so that the port budgets count from the mean clock arrival, and the clocks are propagated.
+
+A clock-to-output arc therefore holds the block's clock insertion delay, and the model's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk_core`` and ``clk_cfg`` give that delay on its own. Time the tile with propagated clocks. With ideal clocks, OpenSTA takes the model's tree delay off every arc.
+
+``write_timing_model`` leaves out the block's derates and clock uncertainty. A model written with a late derate of 2.0 had the same arcs as one with 1.05. The tile's own derates and uncertainty therefore apply to the model's arcs as to any other cell.
+
+Abstract
+--------
+
+The abstract is written with ``-bloat_occupied_layers``, so each layer that the block uses becomes one obstruction over the outline. Without it, the abstract lists every wire of the block as an obstruction (3.9 MB on the placed database against 0.11 MB), and the tile's router could thread wires between them. The tile routes only power over the block, on M8 and M9. The block's shapes end at the core on the east side, so an obstruction over the whole outline is added on M1 to M7 before the abstract is written. Signal pins lie at the edge of the outline, inside these obstructions.
+
+The pin order is given in the integration notes, section Pin order. ``make check-handoff`` reads the written abstract and checks:
+
+- that its pins are exactly the ports of the DEF, and VDD and VSS are supply pins,
+- that its size equals the die and the frozen outline,
+- that every signal pin is on its edge and layer, at the pitch given there or wider,
+- that the groups follow each other along every edge in the given order, with bus bits ascending.
+
+Parasitics and constraints
+--------------------------
+
+ASAP7 has one set of extraction rules, so the slow and fast SPEF files are the same extraction of the routed database with ``rcx_patterns.rules``. The SDC of each mode is written by ``write_sdc`` from a slow corner session on that SPEF. The port budgets are then fixed to the register whose clock arrival is nearest the mean, as ``-reference_pin`` options, so the files can be read on the hand-off netlist in any STA session, without the sign-off helper that the source constraints call.
+
+Views of an earlier database
+----------------------------
+
+You can build the views of any checkpoint for a trial, for example ``make handoff-liberty HANDOFF_DB=build/flow/4_cts.odb``. Such views are not for integration. Where the database is not routed, the SPEF holds placement estimates and the logs say so. Where the clock tree is not built, a clock port still drives its flops directly, and the models are written with ideal clocks. Their clock tree arcs then hold the delay of that one unbuffered net, so read them with propagated clocks, as the model check does.
+
+The models of that clock tree checkpoint gave these figures in the model check. They rest on placement parasitics, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - arc
+     - slow
+     - fast
+     - unit
+   * - ``clk_core`` to ``rtr_rsp_valid``
+     - 680.7
+     - 429.0
+     - ps
+   * - ``clk_core`` to ``llc_req_valid``
+     - 668.4
+     - 397.8
+     - ps
+   * - ``clk_cfg`` to ``cfg_ack``
+     - 212.9
+     - 118.6
+     - ps
+   * - setup of ``rtr_req_valid`` to ``clk_core``
+     - -282.4
+     - -210.2
+     - ps
+   * - hold of ``rtr_req_valid`` to ``clk_core``
+     - 338.1
+     - 242.2
+     - ps

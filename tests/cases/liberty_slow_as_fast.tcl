@@ -1,0 +1,3 @@
+# The slow model handed over as the fast one
+
+set lib_file [string map {/fast/ /slow/} $lib_file]
