@@ -9,6 +9,7 @@ package dir_ref_pkg;
   localparam int ORDER_SLOTS = 32;
   localparam int MAX_TXN = 64;
   localparam int MAX_WORLDS = 256;
+  localparam int COUNTER_MAX = 65535;
 
   // Opcodes and response codes
   localparam int OP_GETS = 0;
@@ -729,10 +730,8 @@ package dir_ref_pkg;
       int set = r.line[13:6];
       logic [127:0] rsp = pack_response(out.code, r.op, r.tile, r.line);
 
-      if (out.uncorrectable) ecc_uncorrectable++;
-      if (out.corrected) begin
-        ecc_corrected++;
-      end
+      if (out.uncorrectable && ecc_uncorrectable < COUNTER_MAX) ecc_uncorrectable++;
+      if (out.corrected && ecc_corrected < COUNTER_MAX) ecc_corrected++;
 
       if (out.immediate) exp_rsp.push_back('{flit: rsp, req_id: r.id});
 
@@ -1036,7 +1035,7 @@ package dir_ref_pkg;
           update_ready(t, ctx.ack_slack);
           return;
         end
-      dropped_acks++;
+      if (dropped_acks < COUNTER_MAX) dropped_acks++;
     endfunction
 
     function void take_completion(logic [31:0] data);
@@ -1048,7 +1047,7 @@ package dir_ref_pkg;
           update_ready(t, 2);
           return;
         end
-      dropped_cpls++;
+      if (dropped_cpls < COUNTER_MAX) dropped_cpls++;
     endfunction
 
     // Apply every pass whose conditions are met

@@ -1522,6 +1522,10 @@ module dir_slice_tb;
     int line_b = lines_r1_low + 11;
     int line_c = lines_r1_low + 12;
     int line_d = lines_r1_low + 12 + 128;
+    int saturate_lines[$];
+    int sent;
+    int pick;
+    longint start;
     env.auto_retry = 0;
 
     // Single-bit error in the tag field
@@ -1607,6 +1611,66 @@ module dir_slice_tb;
       quiesce("ecc way corrected");
     end
     check_counters("single-bit error in each way");
+
+    // One set of region 3 with a single-bit error in one way and a double-bit error in another
+    $display("[%0d] error counters up to saturation", env.cycle);
+    for (int k = 0; k < 4; k++) saturate_lines.push_back(lines_r3_low + 8 * k);
+    make_sharer(40, saturate_lines[0]);
+    make_sharer(41, saturate_lines[0]);
+    make_sharer(42, saturate_lines[1]);
+    make_sharer(43, saturate_lines[1]);
+    quiesce("ecc saturation setup");
+    reg_write(REG_ECC_INJECT, 32'h0000_0045);
+    model.arm_inject(64'h1 << 5, cfg_ack_cycle);
+    request_and_expect(41, saturate_lines[0], OP_PUTS, RSP_PUT_ACK, "PUTS that leaves a single-bit error");
+    quiesce("ecc saturation single");
+    reg_write(REG_ECC_INJECT, 32'h0000_4040 | 32'd3 | (32'd40 << 8));
+    model.arm_inject((64'h1 << 3) | (64'h1 << 40), cfg_ack_cycle);
+    request_and_expect(43, saturate_lines[1], OP_PUTS, RSP_PUT_ACK, "PUTS that leaves a double-bit error");
+    quiesce("ecc saturation double");
+
+    // Send old-epoch acks and completions at one a cycle beside the requests, so all four counters fill together
+    for (int i = 0; i < 65540; i++) begin
+      env.ack_fifo.push_back(pack_ack(i % TILES, i % 64, (env.epoch + 15) % 16, env.make_line(i % 256, 5000 + i)));
+      env.cpl_forged.push_back(pack_completion(i % 32, (env.epoch + 15) % 16));
+    end
+
+    // Every request to the set is answered ERROR and counts once in each ECC counter
+    sent = 0;
+    pick = 0;
+    start = env.cycle;
+    while (sent < 65540) begin
+      for (int k = 0; k < 4 && sent < 65540 && env.req_fifo.size() < QUEUE_DEPTH; k++) begin
+        int tile = pick % 32;
+        int id = saturate_lines[(pick / 32) % 4];
+        pick++;
+        if (env.tile_out[tile][id] < 0) begin
+          env.send_request(tile, id, OP_GETS);
+          sent++;
+        end
+      end
+      wait_cycles(1);
+      if (env.cycle - start > 140000) env.fail($sformatf("only %0d requests to the failed set sent", sent));
+    end
+    quiesce("error counter saturation");
+    $display("[%0d] %0d requests, acks and completions taken in %0d cycles", env.cycle, sent, env.cycle - start);
+    reg_expect(REG_ECC_CORRECTED, 32'h0000_ffff, "ECC_CORRECTED saturated");
+    reg_expect(REG_ECC_UNCORRECTABLE, 32'h0000_ffff, "ECC_UNCORRECTABLE saturated");
+    reg_expect(REG_DROPPED_ACKS, 32'h0000_ffff, "DROPPED_ACKS saturated");
+    reg_expect(REG_DROPPED_CPLS, 32'h0000_ffff, "DROPPED_CPLS saturated");
+    check_counters("saturated error counters");
+    reg_write(REG_ECC_CORRECTED, 32'h0);
+    model.clear_counter(2);
+    reg_write(REG_ECC_UNCORRECTABLE, 32'h0);
+    model.clear_counter(3);
+    reg_write(REG_DROPPED_ACKS, 32'h0);
+    model.clear_counter(0);
+    reg_write(REG_DROPPED_CPLS, 32'h0);
+    model.clear_counter(1);
+    reg_expect(REG_ECC_CORRECTED, 32'h0, "ECC_CORRECTED cleared from saturation");
+    reg_expect(REG_DROPPED_ACKS, 32'h0, "DROPPED_ACKS cleared from saturation");
+    reg_expect(REG_DROPPED_CPLS, 32'h0, "DROPPED_CPLS cleared from saturation");
+    reg_expect(REG_ECC_UNCORRECTABLE, 32'h0, "ECC_UNCORRECTABLE cleared from saturation");
     env.auto_retry = 1;
   endtask
 
@@ -2039,6 +2103,7 @@ module dir_slice_tb;
     int line_f = lines_r1_low + 62;
     int line_g = lines_r1_low + 63;
     int set133[$];
+    int set134[$];
     int victims = 0;
     int puts_lines[$];
     env.auto_retry = 0;
@@ -2181,6 +2246,20 @@ module dir_slice_tb;
     env.auto_retry = 0;
     request_and_expect(5, line_g, OP_GETX, RSP_GRANT_X, "GETX of the only sharer left");
     quiesce("sharer bit cleared");
+
+    // A core reset returns the victim pointer to way 0
+    $display("[%0d] victim pointer after a core reset", env.cycle);
+    if (model.worlds[0].victim_ptr == 0) env.fail("victim pointer of the model already at way 0 before the reset");
+    core_reset_pulse(3);
+    after_core_reset();
+    for (int t = 0; t < 8; t++) set134.push_back(lines_r2_low + 6 + 32 * t);
+    for (int w = 0; w < 6; w++) make_sharer(16 + w, set134[w]);
+    quiesce("set filled after the reset");
+    request_and_expect(24, set134[6], OP_GETS, RSP_RETRY, "miss in a full set after a core reset");
+    quiesce("victim after the reset");
+    if (env.tile_state[16][set134[0]] != ST_I) env.fail("victim after a core reset is not the line in way 0");
+    for (int w = 1; w < 6; w++)
+      if (env.tile_state[16 + w][set134[w]] != ST_S) env.fail($sformatf("line in way %0d evicted after a core reset", w));
     env.retry_give_up = 10;
     env.auto_retry = 1;
   endtask
