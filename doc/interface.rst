@@ -414,6 +414,11 @@ The slice relies on these rules of the tiles, which the testbench's tiles follow
 Resets
 ------
 
+Power-up
+~~~~~~~~
+
+The flip-flops and the macros start in an unknown state, so every output is undefined until the resets have acted. The core-domain outputs (``rtr_*``, ``llc_*``) are defined once ``core_rst_n`` has been low across four rising edges of ``clk_core``, and the register port outputs (``cfg_ack``, ``cfg_rdata``) once ``cfg_rst_n`` has been low across three rising edges of ``clk_cfg``. Until then a neighbour must ignore them. The same holds for the first cycles of any later reset, which are described below. In the netlist ``scan_out`` carries the last flop of each chain, so it has no defined value in functional mode.
+
 Core reset alone
 ~~~~~~~~~~~~~~~~
 

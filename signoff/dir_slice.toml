@@ -63,6 +63,32 @@ scheme = "qualified"
 from = ["u_cfg_regs.return_data"]
 reason = "loaded before the done level rises and held until the next access; clk_cfg takes it only after u_done_sync has seen the level"
 
+# Port bits that the interface specification leaves unread
+[[allow]]
+what = "unread_input"
+names = ["rtr_req_flit[54]", "rtr_req_flit[55]", "rtr_req_flit[56]", "rtr_req_flit[57]", "rtr_req_flit[58]", "rtr_req_flit[59]", "rtr_req_flit[60]", "rtr_req_flit[61]", "rtr_req_flit[62]", "rtr_req_flit[63]", "rtr_req_flit[64]", "rtr_req_flit[65]", "rtr_req_flit[66]", "rtr_req_flit[67]", "rtr_req_flit[68]", "rtr_req_flit[69]", "rtr_req_flit[70]", "rtr_req_flit[71]", "rtr_req_flit[72]", "rtr_req_flit[73]", "rtr_req_flit[74]", "rtr_req_flit[75]", "rtr_req_flit[76]", "rtr_req_flit[77]", "rtr_req_flit[78]", "rtr_req_flit[79]", "rtr_req_flit[80]", "rtr_req_flit[81]", "rtr_req_flit[82]", "rtr_req_flit[83]", "rtr_req_flit[84]", "rtr_req_flit[85]", "rtr_req_flit[86]", "rtr_req_flit[87]", "rtr_req_flit[88]", "rtr_req_flit[89]", "rtr_req_flit[90]", "rtr_req_flit[91]", "rtr_req_flit[92]", "rtr_req_flit[93]", "rtr_req_flit[94]", "rtr_req_flit[95]", "rtr_req_flit[96]", "rtr_req_flit[97]", "rtr_req_flit[98]", "rtr_req_flit[99]", "rtr_req_flit[100]", "rtr_req_flit[101]", "rtr_req_flit[102]", "rtr_req_flit[103]", "rtr_req_flit[104]", "rtr_req_flit[105]", "rtr_req_flit[106]", "rtr_req_flit[107]", "rtr_req_flit[108]", "rtr_req_flit[109]", "rtr_req_flit[110]", "rtr_req_flit[111]", "rtr_req_flit[112]", "rtr_req_flit[113]", "rtr_req_flit[114]", "rtr_req_flit[115]", "rtr_req_flit[116]", "rtr_req_flit[117]", "rtr_req_flit[118]", "rtr_req_flit[119]", "rtr_req_flit[120]", "rtr_req_flit[121]", "rtr_req_flit[122]", "rtr_req_flit[123]", "rtr_req_flit[124]", "rtr_req_flit[125]", "rtr_req_flit[126]", "rtr_req_flit[127]"]
+reason = "the request flit's bits 127 to 54 are reserved in the interface specification and never read"
+
+[[allow]]
+what = "unread_input"
+names = ["rtr_ack_flit[0]", "rtr_ack_flit[1]", "rtr_ack_flit[2]", "rtr_ack_flit[3]", "rtr_ack_flit[4]", "rtr_ack_flit[5]", "rtr_ack_flit[58]", "rtr_ack_flit[59]", "rtr_ack_flit[60]", "rtr_ack_flit[61]", "rtr_ack_flit[62]", "rtr_ack_flit[63]"]
+reason = "the ack flit's acknowledging tile and reserved bits are not needed, because the pending-transaction table counts acks by PTT index and epoch"
+
+[[allow]]
+what = "unread_input"
+names = ["llc_cpl_data[9]", "llc_cpl_data[10]", "llc_cpl_data[11]", "llc_cpl_data[12]", "llc_cpl_data[13]", "llc_cpl_data[14]", "llc_cpl_data[15]", "llc_cpl_data[16]", "llc_cpl_data[17]", "llc_cpl_data[18]", "llc_cpl_data[19]", "llc_cpl_data[20]", "llc_cpl_data[21]", "llc_cpl_data[22]", "llc_cpl_data[23]", "llc_cpl_data[24]", "llc_cpl_data[25]", "llc_cpl_data[26]", "llc_cpl_data[27]", "llc_cpl_data[28]", "llc_cpl_data[29]", "llc_cpl_data[30]", "llc_cpl_data[31]"]
+reason = "the completion's bits 31 to 9 are reserved in the interface specification and never read"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "registers are 32 bits at byte addresses, so the register port ignores the byte offset cfg_addr[1:0]"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "every writable register field lies in bits 15 to 0, so the upper half of the write data is never stored"
+
 # Power from the workload, macros by their own Liberty access energy
 # The block is fed where its M7 straps cross the tile's M8 straps, taken as one VDD and one VSS
 # strap every 10.8 um. The points are written by scripts/power_sources.tcl from the placed design.
