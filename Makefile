@@ -48,6 +48,7 @@ own-checks:
 include model/model.mk
 include flow/flow.mk
 include flow/handoff.mk
+include scripts/checks.mk
 
 clean:
 	rm -rf $(BUILD)/*
