@@ -101,9 +101,9 @@ case-check-clock-tree: $(LIB_DIR)/.done $(VIEWS_DIR)/fakeregfile_128x64.lib
 
 case-check-bench-figures:
 	$(call expect_failure,bench_figures_low_throughput,lookups_per_kcycle [0-9]+ is below,\
-	  python3 scripts/check_bench_figures.py --log tests/cases/bench_figures_low_throughput.log)
+	  python3 scripts/check_bench_figures.py --log tests/cases/bench_figures_low_throughput.txt)
 	$(call expect_failure,bench_figures_no_latency,no line FIGURE latency_cycles,\
-	  python3 scripts/check_bench_figures.py --log tests/cases/bench_figures_no_latency.log)
+	  python3 scripts/check_bench_figures.py --log tests/cases/bench_figures_no_latency.txt)
 
 checks-cases: $(addprefix case-,$(CHECKS))
 	@echo "checks-cases: PASS, every bad case failed its check as expected"
