@@ -1099,6 +1099,8 @@ package dir_ref_pkg;
 
     function new();
       dir_world first;
+      forks_seen = 0;
+      widest = 0;
       ctx = new();
       first = new(ctx);
       worlds.push_back(first);

@@ -439,6 +439,7 @@ module dir_slice_tb;
   int  ack_credits;
   bit  link_up;
   bit  link_seen;
+  bit  core_outputs_defined;
   longint link_rise_cycle;
   longint core_release_cycle;
   longint core_assert_cycle;
@@ -476,6 +477,7 @@ module dir_slice_tb;
   bit     cfg_busy;
   bit     cfg_ack_allowed;
   int     cfg_reset_edges;
+  bit     cfg_reset_seen;
 
   // The synchronizer keeps the domain in reset for a few cycles after the release
   function automatic bit reset_acting();
@@ -514,8 +516,12 @@ module dir_slice_tb;
       expect_link = 1;
     end
 
+    // The flops start random, so the outputs mean nothing until core_rst_n has been low across four rising edges.
+    // A later reset keeps them defined, since its first cycles still show the state from before it.
+    if (core_in_reset && env.cycle - core_assert_cycle >= 4) core_outputs_defined = 1;
+
     // Ready levels move together and only as the reset and the sweep allow
-    if (link_seen || (core_in_reset && env.cycle - core_assert_cycle >= 4)) begin
+    if (core_outputs_defined) begin
       if (rtr_req_ready !== rtr_ack_ready || rtr_req_ready !== llc_cpl_ready)
         env.fail($sformatf("ready levels differ: req %b ack %b cpl %b", rtr_req_ready, rtr_ack_ready, llc_cpl_ready));
     end
@@ -526,7 +532,7 @@ module dir_slice_tb;
         if (link_seen && rtr_req_ready !== 1'b0) env.fail("ready still high one cycle before the logic reset");
       end
     end
-    if (reset_acting() && env.cycle - core_assert_cycle >= 4 && link_seen) begin
+    if (reset_acting() && env.cycle - core_assert_cycle >= 4) begin
       if (rtr_rsp_valid !== 1'b0 || rtr_inv_valid !== 1'b0 || llc_req_valid !== 1'b0)
         env.fail("egress valid high while the core domain is in reset");
       if (rtr_req_ready !== 1'b0) env.fail("ready high during core reset");
@@ -555,16 +561,18 @@ module dir_slice_tb;
     end
 
     // Credit returns
-    if (rtr_req_credit === 1'b1) begin
-      if (!link_up) env.fail("request credit while ready is low");
-      req_credits++;
-      if (req_credits > QUEUE_DEPTH) env.fail("request credits above the queue depth");
-    end else if (rtr_req_credit !== 1'b0 && link_seen) env.fail("request credit unknown");
-    if (rtr_ack_credit === 1'b1) begin
-      if (!link_up) env.fail("ack credit while ready is low");
-      ack_credits++;
-      if (ack_credits > QUEUE_DEPTH) env.fail("ack credits above the queue depth");
-    end else if (rtr_ack_credit !== 1'b0 && link_seen) env.fail("ack credit unknown");
+    if (core_outputs_defined) begin
+      if (rtr_req_credit === 1'b1) begin
+        if (!link_up) env.fail("request credit while ready is low");
+        req_credits++;
+        if (req_credits > QUEUE_DEPTH) env.fail("request credits above the queue depth");
+      end else if (rtr_req_credit !== 1'b0 && link_seen) env.fail("request credit unknown");
+      if (rtr_ack_credit === 1'b1) begin
+        if (!link_up) env.fail("ack credit while ready is low");
+        ack_credits++;
+        if (ack_credits > QUEUE_DEPTH) env.fail("ack credits above the queue depth");
+      end else if (rtr_ack_credit !== 1'b0 && link_seen) env.fail("ack credit unknown");
+    end
 
     // Egress: the hold-until-transfer rule
     if (!(reset_acting() && env.cycle - core_assert_cycle >= 4)) begin
@@ -580,14 +588,14 @@ module dir_slice_tb;
     rtr_rsp_ready = !rsp_hold && env.chance(rsp_ready_pct);
     rtr_inv_ready = !inv_hold && env.chance(inv_ready_pct);
     llc_req_ready = !llc_hold && env.chance(llc_ready_pct);
-    rsp_take = rtr_rsp_valid === 1'b1 && rtr_rsp_ready;
-    inv_take = rtr_inv_valid === 1'b1 && rtr_inv_ready;
-    llc_take = llc_req_valid === 1'b1 && llc_req_ready;
-    rsp_pending = rtr_rsp_valid === 1'b1 && !rsp_take;
+    rsp_take = core_outputs_defined && rtr_rsp_valid === 1'b1 && rtr_rsp_ready;
+    inv_take = core_outputs_defined && rtr_inv_valid === 1'b1 && rtr_inv_ready;
+    llc_take = core_outputs_defined && llc_req_valid === 1'b1 && llc_req_ready;
+    rsp_pending = core_outputs_defined && rtr_rsp_valid === 1'b1 && !rsp_take;
     rsp_last = rtr_rsp_flit;
-    inv_pending = rtr_inv_valid === 1'b1 && !inv_take;
+    inv_pending = core_outputs_defined && rtr_inv_valid === 1'b1 && !inv_take;
     inv_last = rtr_inv_flit;
-    llc_pending = llc_req_valid === 1'b1 && !llc_take;
+    llc_pending = core_outputs_defined && llc_req_valid === 1'b1 && !llc_take;
     llc_last = llc_req_data;
 
     if (probe_armed && probe_accept >= 0 && probe_first < 0 &&
@@ -757,11 +765,15 @@ module dir_slice_tb;
   // Register port monitor
   always @(negedge clk_cfg) begin
     if (!cfg_rst_n) begin
-      cfg_reset_edges++;
-      if (cfg_reset_edges > 3 && (cfg_ack !== 1'b0 || cfg_rdata !== 32'h0)) env.fail("cfg_ack or cfg_rdata high in register port reset");
+      // Count the rising edges that cfg_rst_n has been low across; cfg_ack and cfg_rdata are defined after three.
+      // The edge before the first low sample counts only at power-up, where the reset is low from time zero.
+      if (cfg_reset_seen) cfg_reset_edges++;
+      cfg_reset_seen = 1;
+      if (cfg_reset_edges >= 3 && (cfg_ack !== 1'b0 || cfg_rdata !== 32'h0)) env.fail("cfg_ack or cfg_rdata high in register port reset");
       cfg_ack_allowed = 0;
     end else begin
       cfg_reset_edges = 0;
+      cfg_reset_seen = 0;
       if (cfg_req) cfg_ack_allowed = 1;
       if (cfg_ack === 1'b1 && !cfg_ack_allowed) env.fail("cfg_ack without a request");
       if (!cfg_req && cfg_ack === 1'b0) cfg_ack_allowed = 0;
@@ -1024,6 +1036,7 @@ module dir_slice_tb;
   task automatic power_on();
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
+    cfg_reset_seen = 1;
     both_in_reset = 1;
     core_in_reset = 1;
     model_reset_done = 1;
@@ -2383,6 +2396,7 @@ module dir_slice_tb;
     ack_credits = 0;
     link_up = 0;
     link_seen = 0;
+    core_outputs_defined = 0;
     core_release_cycle = 0;
     core_assert_cycle = 0;
     core_reset_request = 0;
@@ -2393,6 +2407,7 @@ module dir_slice_tb;
     cfg_busy = 0;
     cfg_ack_allowed = 0;
     cfg_reset_edges = 0;
+    cfg_reset_seen = 0;
     accepted_requests = 0;
     rsp_flits = 0;
     inv_flits = 0;
