@@ -11,9 +11,9 @@ all: place
 bench:
 	signoff run signoff/dir_slice.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
-# Check the RTL, bench and mutants through sign-off
+# Check the RTL, bench, coverage and mutants through sign-off
 ci-signoff:
-	signoff run signoff/dir_slice.toml -j 6 --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run signoff/dir_slice.toml -j 6 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 # Run every CI check, the sign-off part beside the flow
 ci:

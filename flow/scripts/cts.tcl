@@ -7,10 +7,10 @@ set clock_estimate_layer M5
 set macro_clock_pin_names {wclk rclk}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_buffer_delay 25
 set macro_lead 60
-set distance_weight 0.5
+set distance_weight 2.0
 set hold_margin 10
 
 set timing_corners {slow fast}

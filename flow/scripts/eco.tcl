@@ -24,6 +24,7 @@ set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "eco: routed worst setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
@@ -88,7 +89,7 @@ global_route -end_incremental
 global_connect
 
 # Route the changed nets
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+detailed_route \
     -output_drc $reports_dir/5_3_eco_drc.rpt -verbose 1
 
 write_db $::env(FLOW_DIR)/5_3_eco.odb

@@ -26,18 +26,23 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_iterations 30 -congestion_report_file $reports_dir/5_1_congestion.rpt -verbose
 
 # Repair timing on the global routes
-# scan_en is freed for hold repair of the shift paths, as in the clock tree stage.
+# scan_en is freed for hold repair of the shift paths and its own paths are false, as in the
+# clock tree stage.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 repair_design
 repair_timing -setup -max_passes $repair_passes -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 set_case_analysis 0 [get_ports scan_en]
+
+# Legalize the new cells and route their nets
+# Overflow left here is reported and left to the detailed router, which reports what it cannot clear.
+global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports_dir/5_1_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/5_1_congestion_repair.rpt
 global_connect
 check_placement -verbose
 

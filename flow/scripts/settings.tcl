@@ -32,7 +32,7 @@ set min_routing_layer M2
 set max_routing_layer M7
 
 # Placement
-set place_density 0.68
+set place_density 0.60
 set max_fanout 24
 set repair_passes 3
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
