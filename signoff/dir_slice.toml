@@ -35,12 +35,6 @@ from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs; core_rst_n feeds only u_core_reset, cfg_rst_n only u_cfg_reset and u_cfg_core_reset"
 
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "the same reset synchronizers, shifted through the scan flops' own multiplexers"
-
 # Register port handshake levels
 [[crossing]]
 scheme = "synchroniser"
@@ -88,6 +82,22 @@ reason = "registers are 32 bits at byte addresses, so the register port ignores 
 what = "unread_input"
 names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "every writable register field lies in bits 15 to 0, so the upper half of the write data is never stored"
+
+# Flit and order bits that the interface specification sets to 0
+[[allow]]
+what = "constant_output"
+names = ["rtr_rsp_flit[53]", "rtr_rsp_flit[54]", "rtr_rsp_flit[55]", "rtr_rsp_flit[56]", "rtr_rsp_flit[57]", "rtr_rsp_flit[58]", "rtr_rsp_flit[59]", "rtr_rsp_flit[60]", "rtr_rsp_flit[61]", "rtr_rsp_flit[62]", "rtr_rsp_flit[63]", "rtr_rsp_flit[64]", "rtr_rsp_flit[65]", "rtr_rsp_flit[66]", "rtr_rsp_flit[67]", "rtr_rsp_flit[68]", "rtr_rsp_flit[69]", "rtr_rsp_flit[70]", "rtr_rsp_flit[71]", "rtr_rsp_flit[72]", "rtr_rsp_flit[73]", "rtr_rsp_flit[74]", "rtr_rsp_flit[75]", "rtr_rsp_flit[76]", "rtr_rsp_flit[77]", "rtr_rsp_flit[78]", "rtr_rsp_flit[79]", "rtr_rsp_flit[80]", "rtr_rsp_flit[81]", "rtr_rsp_flit[82]", "rtr_rsp_flit[83]", "rtr_rsp_flit[84]", "rtr_rsp_flit[85]", "rtr_rsp_flit[86]", "rtr_rsp_flit[87]", "rtr_rsp_flit[88]", "rtr_rsp_flit[89]", "rtr_rsp_flit[90]", "rtr_rsp_flit[91]", "rtr_rsp_flit[92]", "rtr_rsp_flit[93]", "rtr_rsp_flit[94]", "rtr_rsp_flit[95]", "rtr_rsp_flit[96]", "rtr_rsp_flit[97]", "rtr_rsp_flit[98]", "rtr_rsp_flit[99]", "rtr_rsp_flit[100]", "rtr_rsp_flit[101]", "rtr_rsp_flit[102]", "rtr_rsp_flit[103]", "rtr_rsp_flit[104]", "rtr_rsp_flit[105]", "rtr_rsp_flit[106]", "rtr_rsp_flit[107]", "rtr_rsp_flit[108]", "rtr_rsp_flit[109]", "rtr_rsp_flit[110]", "rtr_rsp_flit[111]", "rtr_rsp_flit[112]", "rtr_rsp_flit[113]", "rtr_rsp_flit[114]", "rtr_rsp_flit[115]", "rtr_rsp_flit[116]", "rtr_rsp_flit[117]", "rtr_rsp_flit[118]", "rtr_rsp_flit[119]", "rtr_rsp_flit[120]", "rtr_rsp_flit[121]", "rtr_rsp_flit[122]", "rtr_rsp_flit[123]", "rtr_rsp_flit[124]", "rtr_rsp_flit[125]", "rtr_rsp_flit[126]", "rtr_rsp_flit[127]"]
+reason = "the response flit's bits 127 to 53 are 0 in the interface specification"
+
+[[allow]]
+what = "constant_output"
+names = ["rtr_inv_flit[63]", "rtr_inv_flit[64]", "rtr_inv_flit[65]", "rtr_inv_flit[66]", "rtr_inv_flit[67]", "rtr_inv_flit[68]", "rtr_inv_flit[69]", "rtr_inv_flit[70]", "rtr_inv_flit[71]", "rtr_inv_flit[72]", "rtr_inv_flit[73]", "rtr_inv_flit[74]", "rtr_inv_flit[75]", "rtr_inv_flit[76]", "rtr_inv_flit[77]", "rtr_inv_flit[78]", "rtr_inv_flit[79]", "rtr_inv_flit[80]", "rtr_inv_flit[81]", "rtr_inv_flit[82]", "rtr_inv_flit[83]", "rtr_inv_flit[84]", "rtr_inv_flit[85]", "rtr_inv_flit[86]", "rtr_inv_flit[87]", "rtr_inv_flit[88]", "rtr_inv_flit[89]", "rtr_inv_flit[90]", "rtr_inv_flit[91]", "rtr_inv_flit[92]", "rtr_inv_flit[93]", "rtr_inv_flit[94]", "rtr_inv_flit[95]", "rtr_inv_flit[96]", "rtr_inv_flit[97]", "rtr_inv_flit[98]", "rtr_inv_flit[99]", "rtr_inv_flit[100]", "rtr_inv_flit[101]", "rtr_inv_flit[102]", "rtr_inv_flit[103]", "rtr_inv_flit[104]", "rtr_inv_flit[105]", "rtr_inv_flit[106]", "rtr_inv_flit[107]", "rtr_inv_flit[108]", "rtr_inv_flit[109]", "rtr_inv_flit[110]", "rtr_inv_flit[111]", "rtr_inv_flit[112]", "rtr_inv_flit[113]", "rtr_inv_flit[114]", "rtr_inv_flit[115]", "rtr_inv_flit[116]", "rtr_inv_flit[117]", "rtr_inv_flit[118]", "rtr_inv_flit[119]", "rtr_inv_flit[120]", "rtr_inv_flit[121]", "rtr_inv_flit[122]", "rtr_inv_flit[123]", "rtr_inv_flit[124]", "rtr_inv_flit[125]", "rtr_inv_flit[126]", "rtr_inv_flit[127]"]
+reason = "the invalidate flit's bits 127 to 63 are 0 in the interface specification"
+
+[[allow]]
+what = "constant_output"
+names = ["llc_req_data[59]", "llc_req_data[60]", "llc_req_data[61]", "llc_req_data[62]", "llc_req_data[63]", "llc_req_data[64]", "llc_req_data[65]", "llc_req_data[66]", "llc_req_data[67]", "llc_req_data[68]", "llc_req_data[69]", "llc_req_data[70]", "llc_req_data[71]", "llc_req_data[72]", "llc_req_data[73]", "llc_req_data[74]", "llc_req_data[75]", "llc_req_data[76]", "llc_req_data[77]", "llc_req_data[78]", "llc_req_data[79]", "llc_req_data[80]", "llc_req_data[81]", "llc_req_data[82]", "llc_req_data[83]", "llc_req_data[84]", "llc_req_data[85]", "llc_req_data[86]", "llc_req_data[87]", "llc_req_data[88]", "llc_req_data[89]", "llc_req_data[90]", "llc_req_data[91]", "llc_req_data[92]", "llc_req_data[93]", "llc_req_data[94]", "llc_req_data[95]"]
+reason = "the LLC order's bits 95 to 59 are 0 in the interface specification"
 
 # Power from the workload, macros by their own Liberty access energy
 # The block is fed where its M7 straps cross the tile's M8 straps, taken as one VDD and one VSS
