@@ -12,6 +12,7 @@ FLOW_SCRIPTS  := flow/scripts
 DESIGN_TOP    := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 DESIGN_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 PTT_ENTRIES   ?= 16
+DRT_END_ITERATION ?= 64
 CLOCK_PERIOD_PS := 1250
 
 OPENROAD      := openroad -no_init -threads $(THREADS) -exit
@@ -132,14 +133,19 @@ $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(STAMP_DIR)/grt
 # Detailed routing
 route: $(FLOW_DIR)/5_2_route.odb
 
-$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb $(STAMP_DIR)/route
-	$(FLOW_ENV) $(OPENROAD) -log $(LOG_DIR)/5_2_route.log $(FLOW_SCRIPTS)/drt.tcl
+# Reroute when the bound on the router's rounds changes
+$(FLOW_DIR)/route.params: FORCE
+	@mkdir -p $(FLOW_DIR)
+	@echo "DRT_END_ITERATION=$(DRT_END_ITERATION)" | cmp -s - $@ || echo "DRT_END_ITERATION=$(DRT_END_ITERATION)" > $@
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb $(STAMP_DIR)/route $(FLOW_DIR)/route.params
+	$(FLOW_ENV) DRT_END_ITERATION=$(DRT_END_ITERATION) $(OPENROAD) -log $(LOG_DIR)/5_2_route.log $(FLOW_SCRIPTS)/drt.tcl
 
 # Timing ECO on the routed database
 eco: $(FLOW_DIR)/5_3_eco.odb
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(STAMP_DIR)/eco
-	$(FLOW_ENV) SDC_FILE=constraints/dir_slice_func.sdc \
+	$(FLOW_ENV) SDC_FILE=constraints/dir_slice_func.sdc DRT_END_ITERATION=$(DRT_END_ITERATION) \
 	  $(OPENROAD) -log $(LOG_DIR)/5_3_eco.log $(FLOW_SCRIPTS)/eco.tcl
 
 # Filler cells

@@ -2,14 +2,14 @@
 
 source $::env(FLOW_SCRIPTS)/settings.tcl
 set clock_min_layer M4
-set end_iteration 12
+set end_iteration $::env(DRT_END_ITERATION)
 read_db $::env(FLOW_DIR)/5_1_grt.odb
 source $::env(FLOW_SCRIPTS)/load.tcl
 set_thread_count $::env(THREADS)
 set reports_dir $::env(REPORTS_DIR)
 
 # Route in detail
-# The router stops after end_iteration rounds, so that a run that does not converge still
+# The router stops after DRT_END_ITERATION rounds, so that a run that does not converge still
 # leaves a database whose markers show where it failed.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 detailed_route -droute_end_iter $end_iteration -drc_report_iter_step 1 \

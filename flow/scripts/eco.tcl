@@ -36,6 +36,18 @@ if {$setup_before >= 0 && $hold_before >= $eco_hold_target} {
     exit
 }
 
+# Leave a database with routing markers to the router
+# A reroute after the repair would have to clear every marker again, so the ECO waits for a
+# clean route and passes the database on unchanged.
+set drc_report [open $reports_dir/5_2_route_drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $drc_report]]
+close $drc_report
+if {$markers > 0} {
+    puts "eco: $markers routing markers left, so no timing repair"
+    write_db $::env(FLOW_DIR)/5_3_eco.odb
+    exit
+}
+
 # Record the cells as routed
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -88,8 +100,9 @@ puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 global_connect
 
-# Route the changed nets
-detailed_route \
+# Route the changed nets, within the same bound as the routing stage
+set end_iteration [expr {[info exists ::env(DRT_END_ITERATION)] ? $::env(DRT_END_ITERATION) : 64}]
+detailed_route -droute_end_iter $end_iteration \
     -output_drc $reports_dir/5_3_eco_drc.rpt -verbose 1
 
 write_db $::env(FLOW_DIR)/5_3_eco.odb
