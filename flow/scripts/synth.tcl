@@ -47,6 +47,12 @@ if {[catch {select -assert-none t:*256x64*}]} {
     error "synthesis: a 256x64 memory is instantiated, which the memory release withdrew"
 }
 
+# Map memories word by word before synthesis
+# Widening merges the PTT's acks entries into two 56-bit words and renames their flops, so the
+# RTL comparison at sign-off pairs them with the wrong entries. yosys proc is Tcl's own proc otherwise.
+yosys proc
+memory -nowiden
+
 # Synthesize without flattening so that every cell keeps its unit's name
 synth -top $top -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
