@@ -269,9 +269,24 @@ The 4-bit epoch is a ``clk_core`` register outside the core reset. It is cleared
 Scan and clock gating
 ---------------------
 
-Every flop is a scan flop (``SDFH``). The flow inserts 16 chains and stitches them by location, each chain in one clock domain, so no lockup latches are needed. Chain 15 holds the ``clk_cfg`` flops. Chains 0 to 14 share the ``clk_core`` flops, about 560 flops each at the 8,426 flops of the last synthesis. The chains invert, because the ASAP7 scan flops have only an inverted output, and they are not stitched yet. Stitch each synchronizer in stage order, so that a first stage feeds only its second stage in both modes. In the ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns.
+Every flop is a scan flop (``SDFH``), swapped for its plain twin in the floorplan stage. The placement stage stitches 16 chains after global placement, each chain in one clock domain, so no lockup latches are needed. Chain 15 holds the 65 ``clk_cfg`` flops. Chains 0 to 14 take the ``clk_core`` flops in 15 vertical slices of equal count (557 or 558 flops each at 8,426 flops), ordered in a serpentine inside each slice. The chains invert, because the ASAP7 scan flops have only an inverted output. Each synchronizer is stitched in stage order, so that a first stage feeds only its second stage in both modes, and no chain ends on a flop that takes a raw reset or the other clock domain. Every scan port gets a buffer, as every other port does.
+
+Once the clock tree is built, each chain is ordered again inside its own slice, by clock leaf first and by place second. Neighbours on one leaf shift with no skew between them, so the direct links from ``QN`` to ``SI`` need hold buffers only where the chain passes from one leaf to the next. The stage writes the chains to ``build/flow/scan_chains.tsv``, which the scan shift simulation reads, and the floorplan check walks them in the database from each ``scan_in`` to its ``scan_out``.
+
+In the ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns. Sign-off holds ``scan_en`` constant in each mode, so its own paths to the ``SE`` pins are never timed. The flow frees ``scan_en`` during repair, so that the shift paths from ``QN`` to ``SI`` get hold repair, and sets its paths false there.
 
 Register banks that load under an enable (the queue entries, the PTT entries, the region table and the order slots) are clocked through ``clock_gate``, which wraps an ``ICGx1`` cell with its test enable on ``scan_en``. The macro clocks are not gated, since ``ren_in`` and ``wen_in`` already decide whether a macro spends access energy.
+
+Clock tree
+----------
+
+The tree builder builds ``clk_core`` from the west clock pin with ``BUFx12`` and ``BUFx8`` LVT buffers, estimating the clock wires on M5, whose resistance is about a third of the platform's default estimate. The 117 clock gates are sinks of the top tree, each with a subtree of its own, and the builder adds delay buffers where a gated branch would arrive early. ``clk_cfg`` gets a small tree of its own. Clock nets are routed on M4 to M7.
+
+The macro clock pins are taken off the tree while it is built, because the builder would give the macros a tree of their own that is not balanced against the registers that launch into them. Each macro then gets a ``BUFx12`` at its pin edge, since a macro clock pin loads 25 fF, and the buffer taps the register tree where it will arrive about 60 ps ahead of the median register latency. The address and data inputs then have the 50 ps macro hold time covered by the launch register's clock-to-output, and the read path into the tag compare gains the same 60 ps, at the cost of 60 ps on the short paths into the macro inputs.
+
+The targets of the tree, which the clock tree check holds the routed design to at SS, are a skew of at most 60 ps over the register clock pins of each clock, about 5 % of the ``clk_core`` period, and an insertion delay of at most 400 ps from the clock pin, which the tile's clock must match at every one of the 64 slices.
+
+After the tree the SDC is read again, so that the port budgets count from the built tree's mean arrival, and setup and hold are repaired with both corners loaded, with a hold margin of 10 ps. Global routing repairs again on its routes. The ECO stage times the routed database with extracted parasitics and repairs what is left with incremental routing.
 
 Floorplan
 ---------

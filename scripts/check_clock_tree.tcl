@@ -101,18 +101,19 @@ proc walk_tree {port} {
 }
 
 # Take the sink pins of a clock
-# Every register clock pin, and every clock pin of a macro that the clock reaches.
-proc sink_pins {clock} {
+# Register clock pins, or with macros set, every clock pin of a macro that the clock reaches.
+proc sink_pins {clock macros} {
     set pins [dict create]
     foreach pin [all_registers -clock $clock -clock_pins] {
         set cell [get_cells -of_objects $pin]
-        if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+        set is_macro [[[sta::sta_to_db_inst $cell] getMaster] isBlock]
+        if {$is_macro && $macros} {
             foreach macro_pin [get_pins -of_objects $cell] {
                 if {[sta::is_clock $macro_pin] && [get_property $macro_pin direction] eq "input"} {
                     dict set pins [get_full_name $macro_pin] $macro_pin
                 }
             }
-        } else {
+        } elseif {!$is_macro && !$macros} {
             dict set pins [get_full_name $pin] $pin
         }
     }
@@ -136,7 +137,7 @@ dict for {clock bound} $bounds {
     }
 
     set arrivals {}
-    foreach pin [sink_pins $clock] {
+    foreach pin [sink_pins $clock 0] {
         set early [get_property $pin arrival_min_rise]
         set late [get_property $pin arrival_max_rise]
         if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
@@ -158,11 +159,19 @@ dict for {clock bound} $bounds {
     }
     set mean [expr {$sum / [llength $arrivals]}]
     set spread [expr {$maximum - $minimum}]
-    puts [format "check-clock-tree: %s insertion delay over %d sinks: min %.1f ps, mean %.1f ps, max %.1f ps" \
+    puts [format "check-clock-tree: %s insertion delay over %d register sinks: min %.1f ps, mean %.1f ps, max %.1f ps" \
         $clock [llength $arrivals] $minimum $mean $maximum]
     puts "check-clock-tree: $clock earliest sink $first_pin, latest $last_pin"
-    puts [format "check-clock-tree: %s skew over all sinks (max - min): %.1f ps" $clock $spread]
+    puts [format "check-clock-tree: %s skew over all register sinks (max - min): %.1f ps" $clock $spread]
     dict set figures $clock [dict create maximum $maximum spread $spread]
+
+    # Report the macro clock pins against the register mean
+    # The flow clocks the macros ahead of the registers on purpose, so they are reported and not held.
+    foreach pin [sink_pins $clock 1] {
+        set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+        puts [format "check-clock-tree: %s macro pin %s at %.1f ps, %+.1f ps from the register mean" \
+            $clock [get_full_name $pin] $arrival [expr {$arrival - $mean}]]
+    }
 }
 
 # Report the skew of OpenSTA
@@ -197,7 +206,7 @@ dict for {clock bound} $bounds {
     set figure [dict get $figures $clock]
     set skew_bound [dict get $bound skew]
     if {[dict get $figure spread] > $skew_bound} {
-        problem [format "%s skew over all sinks %.1f ps is above %s ps" $clock [dict get $figure spread] $skew_bound]
+        problem [format "%s skew over all register sinks %.1f ps is above %s ps" $clock [dict get $figure spread] $skew_bound]
     }
     if {![dict exists $figure opensta]} {
         problem "$clock has no section in the OpenSTA skew report $report"
