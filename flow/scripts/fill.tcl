@@ -1,7 +1,7 @@
 # Filler cells of dir_slice
 
 source $::env(FLOW_SCRIPTS)/settings.tcl
-set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 read_db $::env(FLOW_DIR)/5_3_eco.odb
 source $::env(FLOW_SCRIPTS)/load.tcl
 
