@@ -282,7 +282,7 @@ Clock tree
 
 The tree builder builds ``clk_core`` from the west clock pin with ``BUFx12`` and ``BUFx8`` LVT buffers, estimating the clock wires on M5, whose resistance is about a third of the platform's default estimate. The 117 clock gates are sinks of the top tree, each with a subtree of its own, and the builder adds delay buffers where a gated branch would arrive early. ``clk_cfg`` gets a small tree of its own. Clock nets are routed on M4 to M7.
 
-The macro clock pins are taken off the tree while it is built, because the builder would give the macros a tree of their own that is not balanced against the registers that launch into them. Each macro then gets a ``BUFx12`` at its pin edge, since a macro clock pin loads 25 fF, and the buffer taps the register tree where it will arrive about 60 ps ahead of the median register latency. The address and data inputs then have the 50 ps macro hold time covered by the launch register's clock-to-output, and the read path into the tag compare gains the same 60 ps, at the cost of 60 ps on the short paths into the macro inputs.
+The macro clock pins are taken off the tree while it is built, because the builder would give the macros a tree of their own that is not balanced against the registers that launch into them. Each macro then gets a ``BUFx12`` at its pin edge, since a macro clock pin loads 25 fF, and the buffer taps the register tree where, by the placement estimate, it will arrive about 60 ps ahead of the median register latency. The aim is that the launch register's clock-to-output covers the 50 ps macro hold time, and that the read path into the tag compare gains the same 60 ps, at the cost of 60 ps on the short paths into the macro inputs. On the routed wires of the first full pass the macro clocks arrived between 30 ps ahead of and 54 ps behind the register mean, so the estimate does not yet hold, and hold repair covers the late macros.
 
 The targets of the tree, which the clock tree check holds the routed design to at SS, are a skew of at most 60 ps over the register clock pins of each clock, about 5 % of the ``clk_core`` period, and an insertion delay of at most 400 ps from the clock pin, which the tile's clock must match at every one of the 64 slices.
 

@@ -55,7 +55,7 @@ $(STAMP_DIR)/grt: $(FLOW_SCRIPTS)/grt.tcl FORCE
 $(STAMP_DIR)/route: $(FLOW_SCRIPTS)/drt.tcl FORCE
 	$(write_stamp)
 
-$(STAMP_DIR)/eco: $(FLOW_SCRIPTS)/eco.tcl FORCE
+$(STAMP_DIR)/eco: $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/extract.tcl FORCE
 	$(write_stamp)
 
 $(STAMP_DIR)/fill: $(FLOW_SCRIPTS)/fill.tcl FORCE
@@ -145,6 +145,7 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb $(STAMP_DIR)/route $(FLOW_DIR
 eco: $(FLOW_DIR)/5_3_eco.odb
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(STAMP_DIR)/eco
+	$(FLOW_ENV) $(OPENROAD) -log $(LOG_DIR)/5_2_extract.log $(FLOW_SCRIPTS)/extract.tcl
 	$(FLOW_ENV) SDC_FILE=constraints/dir_slice_func.sdc DRT_END_ITERATION=$(DRT_END_ITERATION) \
 	  $(OPENROAD) -log $(LOG_DIR)/5_3_eco.log $(FLOW_SCRIPTS)/eco.tcl
 

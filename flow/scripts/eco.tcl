@@ -20,9 +20,11 @@ set reports_dir $::env(REPORTS_DIR)
 set block [ord::get_db_block]
 
 # Time the routed wires
+# The SPEF comes from a session of its own, because extraction drops the router's patches.
 # scan_en is freed so that shift paths are judged and repaired too.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner $timing_corners {
+    read_spef -corner $corner $::env(FLOW_DIR)/5_2_route.spef
+}
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set setup_before [sta::worst_slack -max]
@@ -32,7 +34,7 @@ puts [format "eco: routed worst setup %.1f ps, hold %.1f ps" $setup_before $hold
 # Leave a clean database as it is
 if {$setup_before >= 0 && $hold_before >= $eco_hold_target} {
     puts "eco: nothing to repair"
-    write_db $::env(FLOW_DIR)/5_3_eco.odb
+    file copy -force $::env(FLOW_DIR)/5_2_route.odb $::env(FLOW_DIR)/5_3_eco.odb
     exit
 }
 
@@ -44,7 +46,7 @@ set markers [regexp -all -line {^\s*violation type:} [read $drc_report]]
 close $drc_report
 if {$markers > 0} {
     puts "eco: $markers routing markers left, so no timing repair"
-    write_db $::env(FLOW_DIR)/5_3_eco.odb
+    file copy -force $::env(FLOW_DIR)/5_2_route.odb $::env(FLOW_DIR)/5_3_eco.odb
     exit
 }
 
