@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. WNS, TNS and hold are at the slow corner with ideal clocks until the clock tree is built.
+One row for each run that decided something. WNS, TNS and hold are at the slow corner with ideal clocks until the clock tree is built, and from sign-off once it has run.
 
 .. list-table::
    :header-rows: 1
@@ -66,3 +66,23 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - not run
      - 10,657 with macros
      - Trial netlist placement
+   * - first full pass, density 0.68
+     - working tree of commit f9e829a
+     - detailed routing, stopped in its second round
+     - 0 (worst +22.0) at global route
+     - 0 at global route
+     - +7.0 at global route
+     - 0
+     - 18,716 router markers after one round
+     - 11,083 with macros
+     - First full pass to GDS
+   * - first full pass
+     - commit d2e977e, netlist from before 96840e9, two router rounds
+     - GDS and the whole sign-off (SIGNOFF FAIL)
+     - -10.4 (sign-off, SS)
+     - -112 (sign-off, SS)
+     - +3.3 (sign-off, FF)
+     - 0
+     - 2,992 router markers; 13,576 DRC markers
+     - 11,098 with macros (7,626 of cells)
+     - First full pass to GDS

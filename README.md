@@ -2,45 +2,61 @@
 
 `dir_slice` is the region-coherence directory slice of the home agent in each tile of a 64-tile server processor. It takes coherence requests and invalidate acks from the mesh router on its south edge, looks each line up in a 6-way directory of 256 sets held in twelve 128x64 two-port SRAM macros (`fakeregfile_128x64`), sends one multicast invalidate flit for each mesh row that holds a sharer, answers the requester, and orders fetches and write-backs from the LLC slice on its north edge. A register port on its own clock programs the coherency regions of up to 16 tiles. The block is built on ASAP7 for 800 MHz in a fixed 4:1 strip, and one layout serves all 64 tiles.
 
-![Placed trial netlist](runs/trial_place.png)
+![First full pass to GDS](runs/first_pass.png)
 
-The picture is the placed trial netlist: the macro row along the north edge, each way's two banks facing across the channel that holds its comparator.
+The picture is the final layout of the first full pass, fillers in dark grey: the macro row along the north edge, each way's two banks facing across the channel that holds its comparator.
 
 ## Targets and results
 
-The design is **not signed off**. It has been taken through placement; clock tree, routing, GDS and the whole sign-off run are still to come. Figures come from commit 4bda8ca, run in a clean clone as CI runs it (`make ci`: the sign-off bench and mutant checks, and the flow through placement). Its flow figures are the same as those of commit 90214d6, which has the same RTL and flow. Every figure that passes through an SRAM macro rests on its typical-only view and is an estimate.
+The design is **not signed off**. Its RTL is frozen (see RTL freeze below). The first full pass took it through scan stitching, clock tree, routing and GDS, and the whole sign-off ran on the result with the verdict SIGNOFF FAIL. Every miss is listed in `signoff/pending`. The flow figures come from the first full pass (record: First full pass to GDS), which ran the flow scripts of commit d2e977e on the netlist synthesized before commit 96840e9, with the detailed router stopped after two rounds. The other figures come from the same run's sign-off and own checks. Every figure that passes through an SRAM macro rests on its typical-only view and is an estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput | at least 1000 lookups a kilocycle | 1000 (about half of them requests, the rest completion passes) | bench `+test=workload`, sign-off bench check |
-| latency, accepted request to first flit | at most 8 cycles | 7 | bench `+test=workload` |
-| placed cells | about 50,000 | 50,855 (taps excluded), 49,695 synthesized, 8,426 flops | trial netlist placement |
-| `PTT_ENTRIES` | 16 to 48, nearest 50,000 cells | 16 | Sizing runs |
-| starting utilization | 52% | 51.89% at floorplan, 52.28% placed | trial netlist placement |
-| aspect ratio | 4:1 | die 302.4 x 75.6 um (4.00:1), core 285.984 x 71.28 um | trial netlist placement |
-| clk_core setup, SS 0.63 V 100 C, 5% OCV | met | WNS 0 ps, TNS 0 ps, worst +42.2 ps at placement, ideal clocks (estimate) | trial netlist placement |
-| hold at FF, 8 ps uncertainty | met | not run (placement shows -7.7 ps at SS before the clock tree) | open |
-| SLVT share | at most 35% of cells | 19.0% synthesized, 14.6% placed | trial netlist placement |
-| signal routing | M2 to M7 | set in the flow, not routed yet | floorplan check |
-| static IR drop | 2% per rail | not run | open |
-| DRC, LVS | clean | not run | open |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off mutant check in CI |
+| throughput | at least 1000 lookups a kilocycle | 1000 (about half of them requests, the rest completion passes) | bench `+test=workload`, sign-off goals and `check-bench-figures` |
+| latency, accepted request to first flit | at most 8 cycles | 7 | same |
+| cells | about 50,000 | 49,695 synthesized, 8,426 flops; 54,163 placed, fillers and taps aside | first full pass |
+| utilization | 52% at the start | 51.89% at floorplan, 54.4% routed | first full pass |
+| aspect ratio | 4:1 | die 302.4 x 75.6 um (4.00:1), core 285.984 x 71.28 um | floorplan check |
+| clk_core setup, SS 0.63 V 100 C, 5% OCV | met | WNS -10.4 ps, 16 endpoints, TNS -112 ps (estimate) | sign-off `slack` |
+| hold at SS and FF, both modes | met | met, worst +3.3 ps at FF | sign-off `slack` |
+| SLVT share | at most 35% of cells | 19.0% synthesized, 13.8% final | `check-slvt` |
+| clock skew and insertion, clk_core registers | at most 60 ps and 400 ps | 62.9 ps and 412.0 ps (349.2 to 412.0 ps) | `check-clock-tree`, extracted |
+| signal routing | M2 to M7 | M2 to M7 used; 2,992 router markers after two rounds | first full pass |
+| static IR drop | 2% per rail | see `signoff/pending` | sign-off `ir` |
+| DRC, LVS | clean | not clean: router markers and lost patches | sign-off `drc`, `lvs` |
+| coverage | 90% of lines and branches | 100% of 650 lines and 270 branches | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off `mutants` in CI |
 
 ## Status
 
-Closed for the trial netlist: the interface specification and plan, the protocol model check (`make model`), the full RTL, the reference model and the self-checking testbench (eleven runs, all passing on the RTL in the sign-off bench check), constraints for both modes, and the flow through synthesis, floorplan and placement with the floorplan and early sign-off checks.
+Closed: the interface specification and plan, the protocol model check (`make model`), the full RTL and its testbench (eleven runs, passing on the RTL and, from three random starts and from all ones, on the synthesized and the final netlist), coverage, mutants, the flow from synthesis through scan stitching, clock tree, routing, ECO, fill and GDS, the hand-off views, and the project's own checks: scan shift through all 16 chains of the final netlist, the four-state reset simulation, the SLVT share and the bench figures pass; the floorplan check passes on the placed design.
 
-Open: coverage and gate simulation (from RTL freeze), scan chain stitching, clock tree, routing, GDS, the whole sign-off run in both modes at both corners, power and IR, DRC and LVS, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC), which have no make target yet. None of these has been run, so `signoff/pending` has no rows yet; the first whole sign-off run will list every miss there. The bench's victim-pointer check is exact only in the directed `+test=evict`, because after random traffic it accepts any idle way, and four mutants survive, for reasons given in the record of the mutant slot-write fault.
+Open, each with its figure in `signoff/pending`: detailed routing does not yet converge (2,992 markers after two rounds of 30 and 42 minutes on 14 threads), and the first pass lost the router's patches to an extraction before the ECO's database was written, which shows in `routing`, `drc` and `lvs`; setup misses by 10.4 ps on 16 endpoints; five nets exceed the 320 ps slew limit and one clock pin the 60 ps clock slew; the `rtl` comparison fails because synthesis widened the PTT's ack memory, which commit 96840e9 fixes for the next pass; the clock tree misses its skew and insertion targets by 2.9 ps and 12 ps. `make signoff` has not yet run from a clean checkout, because one pass to GDS takes over two hours here.
+
+### RTL freeze
+
+The RTL is frozen at commit 4bda8ca's sources, which no later commit has changed. The runs and tests of the first full pass called for no RTL change: the only netlist fault (the widened memory) was fixed in the synthesis script. From here on an RTL change needs a reason from a report, a review or a failing test.
+
+| item | value |
+|---|---|
+| synthesized cells | 49,695 (19.0% SLVT), 6,491.0 um2 |
+| scan swap | 8,426 flops, +614.3 um2 |
+| cells with ties and taps after the swap | 7,206.5 um2 |
+| macros | 12 x `fakeregfile_128x64`, 3,370.8 um2 |
+| outline at 52% and 4:1 | core 285.984 x 71.28 um (20,384.9 um2, 51.89%), die 302.4 x 75.6 um |
 
 ## Using the repository
 
-`.ci/run` is the test command. It calls `make ci`, which runs `signoff run signoff/dir_slice.toml --only lock,design,bench,mutants` beside `make ci-flow` (synthesis, floorplan and placement, the floorplan check and `signoff run --early` on the placed database). It took 10 min 48 s on 15 cores for commit 4bda8ca.
+`.ci/run` is the test command. It calls `make ci`, which runs `signoff run signoff/dir_slice.toml --only lock,design,bench,coverage,mutants` beside `make ci-flow` (synthesis, floorplan, placement with scan stitching, the floorplan check and `signoff run --early` on the placed database).
 
 | target | what it does |
 |---|---|
 | `make bench` | the bench on the RTL through sign-off |
 | `make model` | the Murphi models (outside CI) |
-| `make synth`, `floorplan`, `place` | flow stages, each with its checkpoint under `build/flow/` |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `fill`, `final`, `gds` | flow stages, each with its checkpoint under `build/flow/`; `DRT_END_ITERATION` bounds the router's rounds |
+| `make signoff` | every stage to GDS, the hand-off views, the whole sign-off and the project's own checks |
+| `make handoff`, `check-handoff` | GDS, netlists, LEF abstract, Liberty for each corner, SPEF and SDC in `build/handoff/`, and their check |
+| `make checks`, `checks-cases` | scan shift, four-state reset, SLVT share, clock tree and bench figures, and their bad cases |
 | `make check-floorplan`, `check-floorplan-cases` | the floorplan and scan check, on the design and on the bad cases in `tests/cases/` |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci` | everything CI runs |
@@ -56,8 +72,8 @@ The project needs these installed tools: the machine's `signoff` command (the si
 | `model/` | the reference model used by the bench, and the Murphi models |
 | `tb/` | the self-checking testbench |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/`, `scripts/` | the flow, the SRAM view script, the floorplan check and the layout picture |
+| `flow/`, `scripts/` | the flow, the SRAM view script, the hand-off views and the project's own checks |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `doc/` | interface specification, plan, design review, integration notes, rebank note, model check |
+| `doc/` | interface specification, plan, design review, integration notes, hand-off views, rebank note, model check |
 | `runs/` | the run table and the records of runs that decided something |
 | `tests/cases/` | bad inputs for the project's own checks |
