@@ -59,7 +59,7 @@ The run's verdict was SIGNOFF FAIL: 19 checks passed, and rtl, routing, power, i
    * - lvs
      - fail: 117 shorts and the same 7 wires
    * - power, ir
-     - did not run: the configuration gave the macros a fixed power of zero, which the check refuses; run again with the fix below
+     - did not run: the configuration gave the macros a fixed power of zero, which the check refuses. Run again on the same layout with commit 232be1b's configuration (``--only power,ir``), both passed: 9.25 mW at the typical corner over the whole workload run (3.94 mW of it macros, an estimate), static drop 0.696 % (4.87 mV)
    * - slack
      - fail: setup -10.4 ps on 16 endpoints (TNS -0.112 ns) in ``func`` at SS; hold +3.3 ps at FF; shift setup +5.48 ns
    * - clocks
@@ -76,4 +76,4 @@ Causes and fixes
 
 The router's patches were lost because the ECO stage extracted parasitics and then wrote its database, and extraction drops the patches. Commit 232be1b extracts for the ECO in a session of its own. The ``rtl`` failure comes from synthesis and not from the design: the final netlist passed ``equiv`` against the synthesized one, both passed gate simulation, and on the globally routed database of this pass the check passed with the ``acks`` registers kept out of the name pairing (a trial configuration that was not committed). The power section gave the macros a fixed power of zero, which the power check refuses, so commit 232be1b drops it and the macros' access energy comes from their Liberty.
 
-Not run in this pass: the ECO (the route had markers), and ``make signoff`` from a clean checkout.
+Not run in this pass: the ECO (the route had markers), and ``make signoff`` from a clean checkout. The power figure averages the whole workload run, reset and set-up included, because the configuration gives no window.

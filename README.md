@@ -22,7 +22,7 @@ The design is **not signed off**. Its RTL is frozen (see RTL freeze below). The 
 | SLVT share | at most 35% of cells | 19.0% synthesized, 13.8% final | `check-slvt` |
 | clock skew and insertion, clk_core registers | at most 60 ps and 400 ps | 62.9 ps and 412.0 ps (349.2 to 412.0 ps) | `check-clock-tree`, extracted |
 | signal routing | M2 to M7 | M2 to M7 used; 2,992 router markers after two rounds | first full pass |
-| static IR drop | 2% per rail | see `signoff/pending` | sign-off `ir` |
+| static IR drop | 2% per rail | 0.696% (4.87 mV), at 9.25 mW over the workload run, of which 3.94 mW macros (estimate) | sign-off `power`, `ir`, run again with commit 232be1b's configuration |
 | DRC, LVS | clean | not clean: router markers and lost patches | sign-off `drc`, `lvs` |
 | coverage | 90% of lines and branches | 100% of 650 lines and 270 branches | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off `mutants` in CI |
@@ -31,7 +31,7 @@ The design is **not signed off**. Its RTL is frozen (see RTL freeze below). The 
 
 Closed: the interface specification and plan, the protocol model check (`make model`), the full RTL and its testbench (eleven runs, passing on the RTL and, from three random starts and from all ones, on the synthesized and the final netlist), coverage, mutants, the flow from synthesis through scan stitching, clock tree, routing, ECO, fill and GDS, the hand-off views, and the project's own checks: scan shift through all 16 chains of the final netlist, the four-state reset simulation, the SLVT share and the bench figures pass; the floorplan check passes on the placed design.
 
-Open, each with its figure in `signoff/pending`: detailed routing does not yet converge (2,992 markers after two rounds of 30 and 42 minutes on 14 threads), and the first pass lost the router's patches to an extraction before the ECO's database was written, which shows in `routing`, `drc` and `lvs`; setup misses by 10.4 ps on 16 endpoints; five nets exceed the 320 ps slew limit and one clock pin the 60 ps clock slew; the `rtl` comparison fails because synthesis widened the PTT's ack memory, which commit 96840e9 fixes for the next pass; the clock tree misses its skew and insertion targets by 2.9 ps and 12 ps. `make signoff` has not yet run from a clean checkout, because one pass to GDS takes over two hours here.
+Open, each with its figure in `signoff/pending`: detailed routing does not yet converge (2,992 markers after two rounds of 30 and 42 minutes on 14 threads), and the first pass lost the router's patches to an extraction before the ECO's database was written, which shows in `routing`, `drc` and `lvs`; setup misses by 10.4 ps on 16 endpoints; five nets exceed the 320 ps slew limit and one clock pin the 60 ps clock slew; power and IR failed in the whole run on a configuration fault and passed when run again on the same layout with it fixed; the `rtl` comparison fails because synthesis widened the PTT's ack memory, which commit 96840e9 fixes for the next pass; the clock tree misses its skew and insertion targets by 2.9 ps and 12 ps. `make signoff` has not yet run from a clean checkout, because one pass to GDS takes over two hours here.
 
 ### RTL freeze
 
