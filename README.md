@@ -35,7 +35,7 @@ Open, each with its figure in `signoff/pending`: detailed routing does not yet c
 
 ### RTL freeze
 
-The RTL is frozen at commit 4bda8ca's sources, which no later commit has changed. The runs and tests of the first full pass called for no RTL change: the only netlist fault (the widened memory) was fixed in the synthesis script. From here on an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen as it stands since commit 3214f6c, the last commit that changed `rtl/` or `models/`. The runs and tests of the first full pass called for no RTL change: the only netlist fault (the widened memory) was fixed in the synthesis script. From here on an RTL change needs a reason from a report, a review or a failing test.
 
 | item | value |
 |---|---|
@@ -47,7 +47,7 @@ The RTL is frozen at commit 4bda8ca's sources, which no later commit has changed
 
 ## Using the repository
 
-`.ci/run` is the test command. It calls `make ci`, which runs `signoff run signoff/dir_slice.toml --only lock,design,bench,coverage,mutants` beside `make ci-flow` (synthesis, floorplan, placement with scan stitching, the floorplan check and `signoff run --early` on the placed database).
+`.ci/run` is the test command. It calls `make ci`, which runs `signoff run signoff/dir_slice.toml --only lock,design,bench,coverage,mutants` beside `make ci-flow` (synthesis, floorplan, placement with scan stitching, the floorplan check and `signoff run --early` on the placed database). A clean clone of commit e1c66b1 ran it green in about 13 minutes on 15 cores.
 
 | target | what it does |
 |---|---|
