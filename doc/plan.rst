@@ -419,7 +419,7 @@ The block grid has M1 rails with M2 followpins, and straps on M5, M6 and M7. At 
 
 The static IR limit is 2 % of the supply per rail, counted from the tile's bumps to every cell. The drops of the tile mesh and of the block grid add, so the limit is shared. The block takes 0.5 % from its feed points, and the tile's mesh may drop 1.5 % from the bumps to those feed points. The tile gets the larger share because its mesh carries the current of the whole tile.
 
-Macro power follows the abstract model of the requirements, 2.5 mW for each accessed macro, with six reads and one write a lookup (17.5 mW at one lookup a cycle). The installed Liberty of ``fakeregfile_128x64`` charges 1.345 pJ on both edges of both clock pins whether the macro is accessed or not. The view script therefore writes the model into its run-time copy of the Liberty, 3.125 pJ on the rising edge of ``rclk`` while ``ren_in`` is high and of ``wclk`` while ``wen_in`` is high, and nothing otherwise. The workload's own access pattern then sets the macro power, and no fixed macro power is added. Every power and IR result that depends on this model is an estimate and is labelled as one. The block's measured power and drop are pending.
+Macro power follows the abstract model of the requirements, 2.5 mW for each accessed macro, with six reads and one write a lookup (17.5 mW at one lookup a cycle). The installed Liberty of ``fakeregfile_128x64`` charges 1.345 pJ on both edges of both clock pins whether the macro is accessed or not. The view script therefore writes the model into its run-time copy of the Liberty, 3.125 pJ on the rising edge of ``rclk`` while ``ren_in`` is high and of ``wclk`` while ``wen_in`` is high, and nothing otherwise. The workload's own access pattern then sets the macro power, and no fixed macro power is added. Every power and IR result that depends on this model is an estimate and is labelled as one. In the first full pass the workload run gave 9.25 mW at the typical corner, 3.94 mW of it in the macros, and a static drop of 0.696 % from the assumed feed points, both estimates.
 
 Timing budgets
 --------------
@@ -473,7 +473,7 @@ The clock period is 1,250 ps with 35 ps of setup and 8 ps of hold uncertainty, t
 
 The same-set forward path is one cycle long and spans the macro row, because the forwarded entry meets the words of the end ways, so it is timed as part of UP. The correction sits in TC rather than in UP, which keeps UP for the forwarding and the state logic. Paths from a macro rest on its typical-only timing view, so their slack is an estimate.
 
-Placement at SS (ideal clocks, 5 % derates, 35 ps setup uncertainty) meets setup with a WNS and TNS of 0 and a worst slack of +42.2 ps at commit 90214d6 (+14.1 ps at the first placement of the committed RTL). Hold shows -7.7 ps before the clock tree. The flow does not yet go past placement, so hold has not been repaired. The clock tree's skew and the routed wires must fit in the setup margin of the worst paths below.
+Placement at SS (ideal clocks, 5 % derates, 35 ps setup uncertainty) meets setup with a WNS and TNS of 0 and a worst slack of +42.2 ps at commit 90214d6 (+14.1 ps at the first placement of the committed RTL). Hold shows -7.7 ps before the clock tree. In the first full pass, with extracted wires and a built tree, sign-off found setup 10.4 ps short on 16 endpoints of the LLC order family below, and hold met with 3.3 ps to spare at FF, so the tree's skew and the routed wires took the whole setup margin of that family.
 
 .. list-table:: Worst placed paths
    :header-rows: 1
