@@ -29,7 +29,7 @@ ci:
 SIGNOFF_OUT := $(BUILD)/signoff/dir_slice
 signoff:
 	$(MAKE) gds handoff THREADS=$(THREADS)
-	signoff run signoff/dir_slice.toml -j 6 --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1; \
+	signoff run signoff/dir_slice.toml -j $(THREADS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1; \
 	  signoff_status=$$?; tail -40 $(BUILD)/signoff.log; \
 	$(MAKE) own-checks > $(BUILD)/own-checks.log 2>&1; own_status=$$?; \
 	grep "^own-checks:" $(BUILD)/own-checks.log; \

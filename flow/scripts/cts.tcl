@@ -61,6 +61,62 @@ puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
+# Move far leaf buffers to their registers
+# The builder places a leaf at its branch point, and where that falls on a macro the leaf is
+# legalized at the macro's edge. In the closure pass one such leaf stood 40 um from its seven
+# registers, whose clock pins then saw 89 ps of slew at TT against 60 ps. A leaf that drives
+# only registers and clock gates and stands further than leaf_max_distance from its loads'
+# centre goes to the load nearest that centre, and the parent net takes the longer wire.
+set leaf_max_distance 10.0
+set leaf_moves 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+        continue
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set leaf [expr {[llength $loads] > 0}]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set leaf 0
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    if {!$leaf} {
+        continue
+    }
+    set centre_x [expr {$sum_x / [llength $loads]}]
+    set centre_y [expr {$sum_y / [llength $loads]}]
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / 1000.0}]
+    if {$distance <= $leaf_max_distance} {
+        continue
+    }
+    set nearest ""
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set offset [expr {abs($load_x - $centre_x) + abs($load_y - $centre_y)}]
+        if {$nearest eq "" || $offset < $nearest_offset} {
+            set nearest [list $load_x $load_y]
+            set nearest_offset $offset
+        }
+    }
+    $inst setLocation {*}$nearest
+    $inst setPlacementStatus PLACED
+    incr leaf_moves
+    puts [format "cts: leaf %s moved %.1f um to its %d loads" [$inst getName] $distance [llength $loads]]
+}
+puts "cts: $leaf_moves leaf buffers moved"
+detailed_placement
+
 # Time the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

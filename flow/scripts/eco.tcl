@@ -40,7 +40,7 @@ puts [format "eco: routed worst setup %.1f ps, hold %.1f ps, %d slew, capacitanc
 # Leave a clean database as it is
 if {$setup_before >= 0 && $hold_before >= $eco_hold_target && $electrical_before == 0} {
     puts "eco: nothing to repair"
-    file copy -force $::env(FLOW_DIR)/5_2_route.odb $::env(FLOW_DIR)/5_3_eco.odb
+    file copy -force $::env(FLOW_DIR)/5_2_route.odb $::env(FLOW_DIR)/5_3_eco_route.odb
     exit
 }
 
@@ -51,8 +51,12 @@ foreach inst [$block getInsts] {
 }
 
 # Repair on the extracted wires
+# Slew and capacitance are repaired with a margin, because the reroute of the edits moves
+# neighbouring wires too. In the closure pass two pins that had stood within the 320 ps limit
+# came out at 321.9 ps after it, on an SLVT driver that a threshold swap cannot speed up.
+set electrical_margin 10
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -max_passes $repair_passes -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_target -max_buffer_percent 5
 
@@ -104,9 +108,5 @@ if {[info exists ::env(DRT_END_ITERATION)] && $::env(DRT_END_ITERATION) ne ""} {
 }
 detailed_route {*}$bound -output_drc $reports_dir/5_3_eco_drc.rpt -verbose 1
 
-# Report the repaired design on the estimated wires of the new nets
-estimate_parasitics -global_routing
-puts [format "eco: worst setup %.1f ps, hold %.1f ps after repair" [sta::worst_slack -max] [sta::worst_slack -min]]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/5_3_eco_electrical.rpt
-
-write_db $::env(FLOW_DIR)/5_3_eco.odb
+# The rerouted nets are timed on a new extraction in the next step
+write_db $::env(FLOW_DIR)/5_3_eco_route.odb

@@ -1,7 +1,8 @@
 # Parasitics of the routed dir_slice
 
 source $::env(FLOW_SCRIPTS)/settings.tcl
-read_db $::env(FLOW_DIR)/5_2_route.odb
+set stage [expr {[info exists ::env(EXTRACT_STAGE)] ? $::env(EXTRACT_STAGE) : "5_2_route"}]
+read_db $::env(FLOW_DIR)/$stage.odb
 source $::env(FLOW_SCRIPTS)/load.tcl
 set_thread_count $::env(THREADS)
 
@@ -9,4 +10,4 @@ set_thread_count $::env(THREADS)
 # extract_parasitics drops the router's patches, so the ECO reads this SPEF instead.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(FLOW_DIR)/5_2_route.spef
+write_spef $::env(FLOW_DIR)/$stage.spef

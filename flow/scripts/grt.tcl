@@ -12,6 +12,9 @@ set clock_min_layer M4
 set layer_adjustments {M2 0.65 M3 0.5 M4 0.3 M5 0.15 M6 0.15 M7 0.15}
 set hold_margin 10
 set grt_repair_passes 10
+# Slew and capacitance keep a margin for the detailed router's detours. The closure pass's
+# routed database had 6 slew, capacitance and fanout misses that the global routes did not show.
+set electrical_margin 10
 
 set timing_corners {slow fast}
 read_db $::env(FLOW_DIR)/4_cts.odb
@@ -46,7 +49,7 @@ set_false_path -from [get_ports scan_en]
 foreach round {1 2} {
     global_route -start_incremental
     if {$round == 1} {
-        repair_design
+        repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
     }
     repair_timing -setup -max_passes $grt_repair_passes -skip_last_gasp
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
