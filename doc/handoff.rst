@@ -55,7 +55,7 @@ Building the views
    * - ``make handoff-sdc``
      - the SDC of each mode
    * - ``make check-handoff``
-     - the pin check of the abstract and the model check
+     - the pin check of the abstract, and the model check against the block's own timing
    * - ``make check-handoff-cases``
      - both checks on the bad cases in ``tests/cases/``, each of which must fail
 
@@ -66,11 +66,13 @@ Timing models
 
 Each corner's model is written by ``write_timing_model`` in an OpenROAD session that has loaded that corner's standard cells, the SRAM view and no other corner. With two corners loaded in one session, the fast model gets the slow clock-to-output, which hides hold misses at the tile.
 
-The session reads the corner's SPEF and the functional constraints (``constraints/dir_slice_func.sdc``) with every ``set_driving_cell`` line left out. ``write_timing_model`` counts the driving cell of the clock port into every arc. On the first clock tree checkpoint (``4_1_cts_tree.odb``, with placement parasitics) it added 19 ps to the clock-to-output of ``rtr_rsp_valid`` at the slow corner (700.0 ps against 680.7 ps). ``set ::clock_tree_built 1`` comes before the SDC, so that the port budgets count from the mean clock arrival, and the clocks are propagated.
+The session reads the corner's SPEF and the functional constraints (``constraints/dir_slice_func.sdc``) with every ``set_driving_cell`` and ``set_load`` line left out. ``write_timing_model`` counts the driving cell of the clock port into every arc. On the first clock tree checkpoint (``4_1_cts_tree.odb``, with placement parasitics) it added 19 ps to the clock-to-output of ``rtr_rsp_valid`` at the slow corner (700.0 ps against 680.7 ps). It also builds the SDC's 5 fF output load into the output tables, so a tile that sets its own load would count it twice. The closure pass's slow model gave 553.0 ps from ``clk_core`` to ``rtr_rsp_valid`` at 5 fF against 538.3 ps in the block's own timing, and the same model read 538.3 ps with no load set. The models carry no port load, and you set the load of your own wires and pins. ``set ::clock_tree_built 1`` comes before the SDC, so that the port budgets count from the mean clock arrival, and the clocks are propagated.
 
 A clock-to-output arc therefore holds the block's clock insertion delay, and the model's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk_core`` and ``clk_cfg`` give that delay on its own. Time the tile with propagated clocks. With ideal clocks, OpenSTA takes the model's tree delay off every arc.
 
 ``write_timing_model`` leaves out the block's derates and clock uncertainty. A model written with a late derate of 2.0 had the same arcs as one with 1.05. The tile's own derates and uncertainty therefore apply to the model's arcs as to any other cell.
+
+The model check wraps each model in a top level, clocks it at its ports with no delay, loads every output with 5 fF and measures five clock-to-output arcs and the setup and hold of four inputs. It then measures the same arcs on the hand-off netlist and SPEF of the same corner, with the same clocks and load and ``scan_en`` at 0, and fails where an arc of the model is more than 5 ps or 2 % from the block's. It also fails where a fast clock-to-output is not below the slow one. On the closure pass's views, rebuilt without the port load, every arc agreed within 0.7 ps at both corners.
 
 Abstract
 --------

@@ -72,15 +72,28 @@ $(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: $(HANDOFF_DIR)/slow/$(DESIGN_TOP).spef const
 	  $(OPENROAD) -log $(HANDOFF_LOGS)/sdc_$*.log $(HANDOFF_SCRIPTS)/constraints.tcl > /dev/null
 	@grep "^slow:\|^$*:\|^Warning\|WARNING" $(HANDOFF_LOGS)/sdc_$*.log
 
+# Time the block's own netlist and parasitics at each corner, for the model check
+$(HANDOFF_DIR)/%/block_check.txt: $(HANDOFF_DIR)/$(DESIGN_TOP).v $(HANDOFF_DIR)/%/$(DESIGN_TOP).spef
+	log=$(HANDOFF_LOGS)/check_block_$*.log; \
+	$(FLOW_ENV) CORNER=$* NETLIST=$< SPEF_FILE=$(word 2,$^) FIGURES=$@.new \
+	  sta -no_init -exit $(HANDOFF_SCRIPTS)/check_liberty.tcl > $$log 2>&1; \
+	grep "^$* \|^FAIL" $$log; \
+	grep -q "^liberty check: $*, 0 failed" $$log || { echo "check-handoff: $* block timing failed or did not run, see $$log"; exit 1; }
+	mv $@.new $@
+
+HANDOFF_BLOCK_FIGURES := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(corner)/block_check.txt)
+
 # Check the abstract's pins and each timing model
-# Each corner's clock-to-output is compared with the corner before it, so the slow corner comes first.
-check-handoff: $(HANDOFF_LAYOUT) $(HANDOFF_LIBERTY)
+# Each corner's clock-to-output is compared with the corner before it, so the slow corner comes
+# first, and every arc with the block's own timing at that corner.
+check-handoff: $(HANDOFF_LAYOUT) $(HANDOFF_LIBERTY) $(HANDOFF_BLOCK_FIGURES)
 	python3 $(HANDOFF_SCRIPTS)/check_lef_pins.py --lef $(HANDOFF_DIR)/$(DESIGN_TOP).lef \
 	  --def $(HANDOFF_DIR)/$(DESIGN_TOP).def --spec doc/integration.rst
 	reference=; for corner in $(HANDOFF_CORNERS); do \
 	  log=$(HANDOFF_LOGS)/check_liberty_$$corner.log; \
 	  env CORNER=$$corner LIB_FILE=$(HANDOFF_DIR)/$$corner/$(DESIGN_TOP).lib DESIGN_TOP=$(DESIGN_TOP) \
 	    FIGURES=$(HANDOFF_DIR)/$$corner/model_check.txt $${reference:+REFERENCE=$$reference} \
+	    BLOCK_FIGURES=$(HANDOFF_DIR)/$$corner/block_check.txt \
 	    sta -no_init -exit $(HANDOFF_SCRIPTS)/check_liberty.tcl > $$log 2>&1; \
 	  grep -v "^OpenSTA\|^License\|^This \|^under\|^$$" $$log; \
 	  grep -q "^liberty check: $$corner, 0 failed" $$log || { echo "check-handoff: $$corner model failed or did not run, see $$log"; exit 1; }; \
@@ -88,7 +101,7 @@ check-handoff: $(HANDOFF_LAYOUT) $(HANDOFF_LIBERTY)
 	done
 
 # The checks must run and fail on each bad abstract and model
-check-handoff-cases: $(HANDOFF_LAYOUT) $(HANDOFF_LIBERTY)
+check-handoff-cases: $(HANDOFF_LAYOUT) $(HANDOFF_LIBERTY) $(HANDOFF_BLOCK_FIGURES)
 	for case in tests/cases/lef_*.case; do \
 	  log=$(HANDOFF_LOGS)/$$(basename $$case .case).log; \
 	  echo "check-handoff-cases: $$case must fail"; \
@@ -107,6 +120,7 @@ check-handoff-cases: $(HANDOFF_LAYOUT) $(HANDOFF_LIBERTY)
 	    FIGURES=$(HANDOFF_LOGS)/case_slow.txt sta -no_init -exit $(HANDOFF_SCRIPTS)/check_liberty.tcl > $$log 2>&1; \
 	  if env CORNER=fast LIB_FILE=$(HANDOFF_DIR)/fast/$(DESIGN_TOP).lib DESIGN_TOP=$(DESIGN_TOP) \
 	    FIGURES=$(HANDOFF_LOGS)/case_fast.txt REFERENCE=$(HANDOFF_LOGS)/case_slow.txt CASE=$$case \
+	    BLOCK_FIGURES=$(HANDOFF_DIR)/fast/block_check.txt \
 	    sta -no_init -exit $(HANDOFF_SCRIPTS)/check_liberty.tcl >> $$log 2>&1; then \
 	    echo "check-handoff-cases: $$case passed the check"; exit 1; \
 	  fi; \

@@ -4,17 +4,19 @@ source [file dirname [info script]]/corner.tcl
 set out_dir $::env(OUT_DIR)
 set design $::env(DESIGN_TOP)
 
-# Copy the functional constraints without their driving cells
-# write_timing_model counts the clock port's driving cell into every arc (about 25 ps here).
+# Copy the functional constraints without their driving cells and port loads
+# write_timing_model counts the clock port's driving cell into every arc (about 25 ps here), and
+# it builds the SDC's 5 fF port load into the output tables, so that a top which sets its own
+# load counted it twice (14 ps more clock-to-output at the slow corner in the closure pass).
 set channel [open $::env(SDC_FILE)]
 set lines [split [read $channel] \n]
 close $channel
-set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+set kept [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell|set_load)\s}]
 set model_sdc $out_dir/model.sdc
 set channel [open $model_sdc w]
 puts $channel [join $kept \n]
 close $channel
-puts "$corner: [expr {[llength $lines] - [llength $kept]}] set_driving_cell lines left out of $::env(SDC_FILE)"
+puts "$corner: [expr {[llength $lines] - [llength $kept]}] set_driving_cell and set_load lines left out of $::env(SDC_FILE)"
 
 read_sdc $model_sdc
 if {$::clock_tree_built} {
