@@ -260,4 +260,4 @@ The kit's ``fakeregfile_128x64`` has a timing view at the typical corner only an
 Hand-off views
 --------------
 
-You build the views from the final database with ``make handoff``, which writes them to ``build/handoff/``. The page Hand-off views describes each file and how the timing models are written. Time the tile with propagated clocks, because each clock-to-output arc of the timing models holds the block's clock insertion delay.
+You build the views from the final database with ``make handoff``, which writes them to ``build/handoff/``. The page Hand-off views describes each file and how the timing models are written. Time the tile with propagated clocks, because each clock-to-output arc of the timing models holds the block's clock insertion delay. The models carry no output load of their own, so set the load of your wires and pins on the block's outputs.

@@ -280,13 +280,15 @@ Register banks that load under an enable (the queue entries, the PTT entries, th
 Clock tree
 ----------
 
-The tree builder builds ``clk_core`` from the west clock pin with ``BUFx12`` and ``BUFx8`` SLVT buffers, estimating the clock wires on M5, whose resistance is about a third of the platform's default estimate. SLVT buffers take the insertion delay under its target. On one placement the LVT tree gave register latencies of 368.9 to 456.4 ps and the SLVT tree 327.8 to 397.4 ps by the placement estimate, with about 1,200 buffers in either, which adds about 2 points to the SLVT share of the cells. The 117 clock gates are sinks of a tree of their own, each with a subtree below it. The builder balances that tree against the register tree with delay buffers from its own estimate of each subtree, and puts four of them ahead of the whole register tree, which left the gated branches between 328 and 408 ps around the ungated registers' 360 to 389 ps. The clock stage therefore balances the gated branches once the tree is built. A gate whose registers' median arrival is more than 5 ps off the median of all registers moves its clock input to the ungated tree net, within 12 um, that brings it closest, and a pass that widens the spread is undone. On the closure placement this narrowed the spread from 60.8 to 57.1 ps by the placement estimate. ``clk_cfg`` gets a small tree of its own. Clock nets are routed on M4 to M7.
+The tree builder builds ``clk_core`` from the west clock pin with ``BUFx12`` and ``BUFx8`` SLVT buffers, estimating the clock wires on M5, whose resistance is about a third of the platform's default estimate. SLVT buffers take the insertion delay under its target. On one placement the LVT tree gave register latencies of 368.9 to 456.4 ps and the SLVT tree 327.8 to 397.4 ps by the placement estimate, with about 1,200 buffers in either, which adds about 2 points to the SLVT share of the cells. The 117 clock gates are sinks of a tree of their own, each with a subtree below it. The builder balances that tree against the register tree with delay buffers from its own estimate of each subtree, and puts four of them ahead of the whole register tree, which left the gated branches between 328 and 408 ps around the ungated registers' 360 to 389 ps. The clock stage therefore balances the gated branches once the tree is built. A gate whose registers' median arrival is more than 5 ps off the median of all registers moves its clock input to the ungated tree net, within 12 um, that brings it closest, and a pass that widens the spread is undone. On the closure placement this narrowed the spread from 60.8 to 57.1 ps by the placement estimate. ``clk_cfg`` gets a small tree of its own.
+
+The builder places each leaf buffer at its branch point, and where that point falls on a macro the buffer is legalized at the macro's edge. In the closure pass one such leaf stood 40 um from its seven registers, whose clock pins then saw 89 ps of slew at TT against the 60 ps limit. Before the gated branches are balanced, the clock stage therefore moves every leaf that stands more than 10 um from the centre of its loads onto the load nearest that centre, and the longer wire goes to the parent net, which drives only buffer inputs. On the closure placement 140 leaves moved, and the register latencies stayed at 344 to 403 ps by the placement estimate. Clock nets are routed on M4 to M7.
 
 The macro clock pins are taken off the tree while it is built, because the builder would give the macros a tree of their own that is not balanced against the registers that launch into them. Each macro then gets a ``BUFx12`` at its pin edge, since a macro clock pin loads 25 fF, and the buffer taps the register tree where, by the placement estimate, it will arrive about 60 ps ahead of the median register latency. The aim is that the launch register's clock-to-output covers the 50 ps macro hold time, and that the read path into the tag compare gains the same 60 ps, at the cost of 60 ps on the short paths into the macro inputs. On the routed wires of the first full pass the macro clocks arrived between 30 ps ahead of and 54 ps behind the register mean, so the estimate does not yet hold, and hold repair covers the late macros.
 
 The targets of the tree, which the clock tree check holds the routed design to at SS, are a skew of at most 60 ps over the register clock pins of each clock, about 5 % of the ``clk_core`` period, and an insertion delay of at most 400 ps from the clock pin, which the tile's clock must match at every one of the 64 slices.
 
-After the tree the SDC is read again, so that the port budgets count from the built tree's mean arrival, and setup and hold are repaired with both corners loaded, setup to a margin of 20 ps and hold to 10 ps. The setup margin covers what the first full pass lost from the tree to sign-off on the LLC order family (from +7.0 to -10.4 ps). Global routing repairs twice on its routes, the second time on the routes of the first round's edits, because the repair's edits are judged on placement estimates until they are routed. The ECO stage times the routed database with extracted parasitics and repairs what is left with incremental routing.
+After the tree the SDC is read again, so that the port budgets count from the built tree's mean arrival, and setup and hold are repaired with both corners loaded, setup to a margin of 20 ps and hold to 10 ps. The setup margin covers what the first full pass lost from the tree to sign-off on the LLC order family (from +7.0 to -10.4 ps). Global routing repairs twice on its routes, the second time on the routes of the first round's edits, because the repair's edits are judged on placement estimates until they are routed. Global routing repairs slew and capacitance to a margin of 10 %, because the detailed router's detours raise slews that the global routes do not show. The ECO stage times the routed database on its extraction, repairs slew and capacitance to the same margin and setup and hold at both corners, and routes its edits. Its result is extracted again and timed, and the driver of any slew, capacitance or fanout miss that is left is swapped to its SLVT twin, which needs no new routing, unless that would take hold below 5 ps.
 
 Global routing derates the track capacity of M2 by 65 %, M3 by 50 %, M4 by 30 % and M5 to M7 by 15 %. The stronger derating of the lower layers moves routes up to M5 and M6, which the first full pass left at 9 % and 22 % of their capacity while the detailed router's markers sat on M2. The detailed router runs to its own bound. In the closure pass it reached no markers in five rounds (1 hour 42 minutes on 12 threads).
 
