@@ -101,12 +101,5 @@ puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 global_connect
 
-# Route the changed nets, within the same bound as the routing stage
-set bound {}
-if {[info exists ::env(DRT_END_ITERATION)] && $::env(DRT_END_ITERATION) ne ""} {
-    set bound [list -droute_end_iter $::env(DRT_END_ITERATION)]
-}
-detailed_route {*}$bound -output_drc $reports_dir/5_3_eco_drc.rpt -verbose 1
-
-# The rerouted nets are timed on a new extraction in the next step
-write_db $::env(FLOW_DIR)/5_3_eco_route.odb
+# The changed nets are routed in detail by eco_route.tcl, in sessions of their own
+write_db $::env(FLOW_DIR)/5_3_eco_edits.odb
