@@ -126,3 +126,33 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - no router marker; no DRC marker beyond a stock block's
      - 11,004 with macros (7,632.8 of cells)
      - Closure pass
+   * - first release attempt
+     - commit 6ebf235, clean clone, ``make signoff THREADS=12``, on another machine of this kind
+     - ECO stage, stopped when the machine was shut down during its reroute
+     - +0.5 (routed, flow's extraction)
+     - not kept
+     - -1.7 (routed, flow's extraction)
+     - 0
+     - no router marker after routing; 1,010 and 709 in the ECO's reroute
+     - not kept
+     - Release pass
+   * - grid variants for the IR share
+     - scratch OpenROAD sessions on the closure pass's globally routed database, not committed
+     - static IR solves only
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not measured
+     - Release pass
+   * - release pass
+     - commit f4e4f24, clean clone, ``make signoff THREADS=12``; from the ECO stage on, commit 6b667f8 on the same build
+     - ECO stage: the routing of the edits stopped twice with DRT-1231 and was in its third session at the end of the working session
+     - +20.0 (routed, flow's extraction)
+     - not kept
+     - -2.8 (routed, flow's extraction, before the ECO)
+     - 0
+     - no router marker after routing; 1,041 and 717 after the first two rounds of the ECO's reroute
+     - not measured
+     - Release pass

@@ -1,0 +1,81 @@
+Release pass
+============
+
+This record covers the changes made after the closure pass, the trials that decided them, and the release pass: ``make signoff THREADS=12`` from a clean clone with an empty build folder, then ``signoff run signoff/dir_slice.toml --release`` on that build. Every figure that passes through an SRAM macro rests on its typical-only view, and every power and IR figure rests on the abstract macro model, so both are estimates.
+
+Changes after the closure pass
+------------------------------
+
+- Clock leaves at their registers (commit b52c64d). The tree builder places each leaf buffer at its branch point, and where that point falls on a macro the buffer is legalized at the macro's edge. In the closure pass one such leaf stood 40 um from its seven ``u_lookup_issue`` registers, whose clock pins then saw 89.1 ps of slew at TT against 60 ps. The clock stage now moves every leaf that drives only registers and clock gates and stands more than 10 um from the centre of its loads onto the load nearest that centre, before the gated branches are balanced. On the closure placement 140 leaves moved and the register latencies stayed at 344.1 to 403.3 ps by the placement estimate (median 380.5 ps).
+- Slew and capacitance with a margin (commit b52c64d). Global routing and the ECO stage repair slew and capacitance to a margin of 10 %, because the ECO's reroute moved two pins that had stood within the 320 ps limit to 321.9 ps in the closure pass.
+- ECO timed on a new extraction (commit b52c64d). The ECO stage writes its routed result, which is extracted again and timed by ``flow/scripts/eco_swap.tcl``. That script swaps the driver of any slew, capacitance or fanout miss that is left to its SLVT twin, which needs no new routing, unless hold would fall below the smaller of its value before and 5 ps. Run on the closure pass's final database and its SPEF, the script read ``eco: rerouted worst setup 32.5 ps, hold 7.2 ps, 2 slew, capacitance or fanout violations`` and swapped no driver, because both pins hang on ``g_way[5].u_way_compare.u_decode._261_``, which is already the SLVT ``XNOR2x1_ASAP7_75t_SL``. The margin above is the fix for those two pins; the swap is for misses on LVT and RVT drivers.
+- Timing models without the SDC's port load (commit 82c2af1). ``write_timing_model`` had built the SDC's 5 fF output load into the output tables, so that the slow model gave 553.0 ps from ``clk_core`` to ``rtr_rsp_valid`` against 538.3 ps in the block's own timing at the same load. The model session now leaves ``set_load`` out with ``set_driving_cell``, and the model check measures every arc on the block's netlist and SPEF as well and holds the model to it within the larger of 5 ps and 2 %. On the closure pass's views rebuilt this way every arc agreed within 0.7 ps; the old models failed all five output arcs at each corner.
+- ECO routing in sessions of its own (commit 6b667f8), below.
+
+The grid for the block's IR share
+---------------------------------
+
+The block's static drop in the closure pass, 0.656 % at one request lookup a cycle, is over the 0.5 % share that the plan gives it. The grid of the closure pass's globally routed database was rebuilt in scratch OpenROAD sessions with changed straps and solved with ``analyze_power_grid``, the closure sign-off's instance power over the request window, and the same feed points. The scratch solver read 4.63 mV on VDD and 5.80 mV on VSS on the grid as built (sign-off on the final database: 4.59 mV on VSS). No script of these solves is committed; they ran outside the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid variant (strap width in um, pitch where changed)
+     - VDD (mV)
+     - VSS (mV)
+   * - as built
+     - 4.63
+     - 5.80
+   * - M5 0.216, M6 0.576 at 2.7 um
+     - 3.83
+     - 4.61
+   * - M5 0.312, M6 0.864, M7 1.088
+     - 3.80
+     - 4.63
+   * - M5 0.312, M6 0.576, M7 0.544 at 5.4 um
+     - 3.63
+     - 4.59
+   * - the same with M6 at 2.7 um
+     - 3.56
+     - 4.37
+
+The best variant takes the VSS drop down by a quarter, which scaled from the sign-off's 0.656 % gives about 0.49 %: just under the share, with no margin, for half of M6, which carries 30 % of the signal demand. With the wider-strap solves on the second pass's layout (record Closure pass), these are the third and fourth layouts of attempts on the grid. The grid is left as built, and the share stays open in the pending list.
+
+The first release attempt
+-------------------------
+
+A clean clone of commit 6ebf235 ran ``make signoff THREADS=12`` on another machine of this kind. Its clock stage moved the same 140 leaves, took 1,190 hold buffers and met setup with +31.19 ps and hold with +8.95 ps; global routing had no overflow; the router reached no marker in eight rounds (1 hour 53 minutes); and the ECO stage read the routed database at +0.5 ps of setup, -1.7 ps of hold and 17 slew misses. Its reroute of the edits ran the router's rounds over the whole block again (1,010 and 709 markers after the first two, about 50 and 25 minutes) and was still running when the machine was shut down. Nothing of that build was kept.
+
+The release pass
+----------------
+
+A clean clone of commit f4e4f24 (flow inputs equal to 6ebf235's, hand-off scripts of 82c2af1) ran ``make signoff THREADS=12`` on an empty build folder from 09:44 UTC. It stopped in the ECO stage. The clone was then brought to commit 6b667f8, which changes only the ECO stage, and ``make signoff THREADS=12`` went on from the routed database, since no earlier stage's inputs had changed.
+
+Figures of the stages, from the flow's logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - synthesis and floorplan
+     - 6,485.5 um2 of cells, scan swap +614.3 um2 for 8,426 flops, taps 120.4 um2, macros 3,370.8 um2; core 285.768 x 71.28 um, die 302.4 x 75.6 um, utilization 51.90 %; 16 chains, 15 of 557 or 558 ``clk_core`` flops and one of 65 ``clk_cfg`` flops
+   * - clock tree
+     - 140 leaf buffers moved; register latency 344.1 to 403.3 ps by the placement estimate (median 380.5 ps); 1,190 hold buffers; setup +31.19 ps, hold +8.95 ps after the stage's repair
+   * - global routing
+     - no overflow, 31.24 % of the derated capacity (M2 56.2 %, M3 51.0 %, M4 46.1 %, M5 18.0 %, M6 30.6 %, M7 1.4 %); repair round 1 ``grt: round 1, worst setup -59.2 ps, hold 1.9 ps on the routed edits``, round 2 ``grt: round 2, worst setup 3.0 ps, hold 10.0 ps on the routed edits`` (166 hold buffers over both rounds)
+   * - detailed routing
+     - no marker after eight rounds (15,677, 1,907, 1,043, 26, 2, 1, 1, 0), 467,272 um, 33 minutes 46 seconds on 12 threads
+   * - ECO, on the routed database's extraction
+     - ``eco: routed worst setup 20.0 ps, hold -2.8 ps, 4 slew, capacitance or fanout violations``; repair_design inserted 26 buffers on 21 nets and resized one cell, setup repair found no violation, hold repair inserted one buffer; ``eco: 50 nets to route again``
+
+The first routing of the edits (commit f4e4f24, one session) ran the router's first round over the whole block (717 markers, 8 minutes 37 seconds) and stopped four seconds into the second with ``[ERROR DRT-1231] Pin u_pending_table.g_entry\[12\].held_opcode\[0\]$_DFF_P_/D does not have access point``, on a flop that the ECO had not touched. The routed database had routed that pin, and the router's pin access had found an access point for every pin at the start of the session (``#stdCellPinNoAp = 0``). Commit 6b667f8 moves the routing of the edits into ``flow/scripts/eco_route.tcl``, which runs in a session of its own. On DRT-1231 it writes the pin to ``eco_access.txt`` and exits with status 3, and ``flow.mk`` runs it again, at most five times, each session first taking the wires off every net of the cells named so far. In the release pass the first session stopped at the same pin, in the same round (1,041 and 717 markers after the first two rounds), and the second took the wires off that flop's five nets and routed again.
+
+The second session stopped in the same second round with ``[ERROR DRT-1231] Pin u_ack_queue.g_entry\[0\].held\[24\]$_DFF_P_/SI does not have access point``, again on a flop that the ECO had not touched, and the third session took the wires off both flops' nets and started again (1,068 markers after its first round). Each session takes about 20 minutes to reach the second round, and the pin that stops it moves, so clearing the named cell is not a fix. The pass was still in its third ECO session when this record was committed, and the end of the working session stops it: there is no final database, GDS, sign-off or hand-off from it.
+
+Open after the pass
+-------------------
+
+- The release pass has not reached GDS. The next pass should route the ECO's edits without the router's DRT-1231: either take the wires off every net and route the whole block from its guides, as the sign-off command's notes on closing describe for ECOs on this kit (the routing stage took about 34 minutes on this machine), or find why the router loses the access point of an untouched pin in its second round. Both are for the next session.
+- The items in the pending list stand with their closure pass figures: the clock tree's skew (76.3 ps against 60 ps) and the block's IR share (0.656 % against 0.5 %). The clock pin slew and the slew pins after the ECO's reroute are no longer in the list, because the flow now repairs their causes (leaf placement, the 10 % margin); no sign-off has yet judged them on a layout built with those fixes.
+- Seen and left alone: the global routing repair of this pass read -59.2 ps after its first round against -23.3 ps in the first release attempt on the other machine, with the same clock stage result (1,190 hold buffers, +31.19 ps and +8.95 ps); both ended positive after the second round.

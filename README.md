@@ -32,16 +32,20 @@ The design is **not signed off**. Its RTL is frozen (see RTL freeze below). The 
 
 ## Status
 
-Closed: the interface specification and plan, the protocol model check (`make model`), the full RTL and its testbench (eleven runs, passing on the RTL and on the synthesized and final netlists), coverage, mutants, the flow from synthesis through scan stitching, clock tree, routing, ECO, fill and GDS, the hand-off views, and these project checks: scan shift through all 16 chains of the final netlist, the four-state reset simulation, the SLVT share, and the floorplan check. In the closure pass the detailed router reached no marker, and setup, hold, routing, DRC, LVS, IR drop against the 2% limit, power and every other sign-off check pass, except those below. The sign-off command judges both bench figures against the specification's limits, so the project no longer checks them itself.
+Closed: the interface specification and plan, the protocol model check (`make model`), the full RTL and its testbench (eleven runs, passing on the RTL and on the synthesized and final netlists), coverage, mutants, the flow from synthesis through scan stitching, clock tree, routing, ECO, fill and GDS (as run in the closure pass; the ECO's routing is open, below), the hand-off views, and these project checks: scan shift through all 16 chains of the final netlist, the four-state reset simulation, the SLVT share, and the floorplan check. In the closure pass the detailed router reached no marker, and setup, hold, routing, DRC, LVS, IR drop against the 2% limit, power and every other sign-off check pass, except those below. The sign-off command judges both bench figures against the specification's limits, so the project no longer checks them itself.
 
-Open, each with its figure and cause in `signoff/pending`:
+Open:
 
-- seven clock pins of `u_lookup_issue` reach 89.1 ps of slew at TT against 60 ps, because the tree builder's leaf buffer for them was legalized beside a macro, 40 um from its flops;
-- two pins in way 5's compare logic reach 321.9 ps against the 320 ps slew limit after the ECO stage's reroute;
-- the clock tree's skew is 76.3 ps against its 60 ps target (the insertion delay now meets its 400 ps);
-- the block's IR drop, 0.656% at the sustained rate, is over the 0.5% share that the plan gives it.
+- the clock tree's skew is 76.3 ps against its 60 ps target (the insertion delay meets its 400 ps), in `signoff/pending`;
+- the block's IR drop, 0.656% at the sustained rate, is over the 0.5% share that the plan gives it, in `signoff/pending`; grid variants solved on two layouts reach about 0.49% at best, for half of M6 (record: Release pass);
+- the closure pass's seven clock pins at 89.1 ps of slew at TT and its two pins at 321.9 ps at SS. The flow now moves clock leaf buffers onto their registers and repairs slew and capacitance with a 10% margin (commit b52c64d), so these rows left the pending list; no sign-off has judged a layout built with those fixes yet;
+- release 1.0. The release pass (`make signoff THREADS=12` from a clean clone of commit f4e4f24, continued at commit 6b667f8) routed with no marker, but the ECO stage's routing of its edits stopped with the router's DRT-1231 on pins of cells that the ECO had not touched, twice on different pins, and was in its third session when the working session ended. There is no release database, GDS, sign-off or hand-off from it, no `v1.0` tag, and the design is not signed off (record: Release pass).
 
-The ECO stage reroutes its edits with a full run of the router (67 minutes for 17 nets), and its own closing timing line is taken on estimates rather than on a new extraction. Both are for the next pass.
+### Release 1.0
+
+Not yet released. The views that integration receives are built by `make handoff` into `build/handoff/` (page Hand-off views): GDS, the netlists with and without supplies, the DEF, the LEF abstract, a Liberty timing model for each of the slow and fast corners, SPEF for both and the SDC of each mode. The next pass routes the ECO's edits without DRT-1231, then runs `make signoff` and `signoff run signoff/dir_slice.toml --release` from a clean clone of the release commit.
+
+A walk through the README as a new user, in a fresh clone with an empty home folder at commit 6ebf235: `make bench` gave the expected SIGNOFF PARTIAL with lock, design and bench passing (15 of 15 bench items), and `make model` passed every model. `.ci/run` ran green in the CI dry run below. `make signoff` is the release pass itself.
 
 ### RTL freeze
 
@@ -57,7 +61,7 @@ The RTL is frozen as it stands since commit 3214f6c, the last commit that change
 
 ## Using the repository
 
-`.ci/run` is the test command. It calls `make ci`, which runs `signoff run signoff/dir_slice.toml --only lock,design,bench,coverage,mutants` beside `make ci-flow` (synthesis, floorplan, placement with scan stitching, the floorplan check and `signoff run --early` on the placed database). A clean clone of commit 00e4a41, run as CI runs it with an empty home folder, was green in 13 minutes on 15 cores. Later commits change only documents, records and figures.
+`.ci/run` is the test command. It calls `make ci`, which runs `signoff run signoff/dir_slice.toml --only lock,design,bench,coverage,mutants` beside `make ci-flow` (synthesis, floorplan, placement with scan stitching, the floorplan check and `signoff run --early` on the placed database). A clean clone of commit f4e4f24, run as CI runs it with an empty home folder, was green in about 5 minutes on 15 cores. Later commits change only the ECO stage, which CI does not run, and documents and records.
 
 | target | what it does |
 |---|---|
