@@ -71,11 +71,63 @@ Figures of the stages, from the flow's logs:
 
 The first routing of the edits (commit f4e4f24, one session) ran the router's first round over the whole block (717 markers, 8 minutes 37 seconds) and stopped four seconds into the second with ``[ERROR DRT-1231] Pin u_pending_table.g_entry\[12\].held_opcode\[0\]$_DFF_P_/D does not have access point``, on a flop that the ECO had not touched. The routed database had routed that pin, and the router's pin access had found an access point for every pin at the start of the session (``#stdCellPinNoAp = 0``). Commit 6b667f8 moves the routing of the edits into ``flow/scripts/eco_route.tcl``, which runs in a session of its own. On DRT-1231 it writes the pin to ``eco_access.txt`` and exits with status 3, and ``flow.mk`` runs it again, at most five times, each session first taking the wires off every net of the cells named so far. In the release pass the first session stopped at the same pin, in the same round (1,041 and 717 markers after the first two rounds), and the second took the wires off that flop's five nets and routed again.
 
-The second session stopped in the same second round with ``[ERROR DRT-1231] Pin u_ack_queue.g_entry\[0\].held\[24\]$_DFF_P_/SI does not have access point``, again on a flop that the ECO had not touched, and the third session took the wires off both flops' nets and started again (1,068 markers after its first round). Each session takes about 20 minutes to reach the second round, and the pin that stops it moves, so clearing the named cell is not a fix. The pass was still in its third ECO session when this record was committed, and the end of the working session stops it: there is no final database, GDS, sign-off or hand-off from it.
+The second session stopped in the same second round with ``[ERROR DRT-1231] Pin u_ack_queue.g_entry\[0\].held\[24\]$_DFF_P_/SI does not have access point``, again on a flop that the ECO had not touched. The third session took the wires off both flops' nets and routed to no marker (1,068, 715, ..., 0). Each session takes about 20 minutes to reach the second round, and the pin that stops the router moves, so clearing the named cell is a workaround that needed three sessions here, not a fix of the cause.
+
+The new extraction of the rerouted database read ``eco: rerouted worst setup 24.6 ps, hold 5.3 ps, 0 slew, capacitance or fanout violations`` and ``eco: 0 drivers swapped, worst setup 24.6 ps, hold 5.3 ps, 0 violations left``. Fill, the final stage, the GDS and the hand-off views followed, and ``make signoff`` ended at 16:14 UTC with:
+
+::
+
+    SIGNOFF PASS dir_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    own-checks: check-floorplan PASS
+    own-checks: check-floorplan-cases PASS
+    own-checks: checks FAIL
+    own-checks: checks-cases PASS
+    own-checks: check-handoff PASS
+    own-checks: check-handoff-cases PASS
+
+``checks`` failed on the clock tree check alone:
+
+::
+
+    check-clock-tree: clk_core insertion delay over 8361 register sinks: min 306.2 ps, mean 343.1 ps, max 377.5 ps
+    check-clock-tree: FAIL clk_core skew over all register sinks 71.2 ps is above 60 ps
+
+Figures of the sign-off of the release pass (``signoff run signoff/dir_slice.toml -j 12``, inside ``make signoff``, commit 6b667f8's configuration):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - setup, worst of modes and corners
+     - +24.6 ps, ``u_dir_update.ptt_region[1]`` to ``u_dir_update.arm_mask[18]`` at SS
+   * - hold, worst
+     - +5.3 ps, ``u_dir_update.response[24]`` to ``g_bank[7].u_bank.u_macro/wen_in`` at FF
+   * - slew and capacitance at SS
+     - no pin over; worst slew 306.5 ps at ``u_dir_update._1115_/B`` against 320 ps
+   * - clock pin slew at TT
+     - 51.9 ps at worst against 60 ps, no pin over
+   * - clock arrival at the port registers
+     - ``clk_core`` mean 343.1 ps at SS, 265.4 ps at TT, 223.1 ps at FF; port register spread 34.7 ps at SS
+   * - static IR drop, request window
+     - 0.657 % (4.60 mV) on VSS, 0.595 % (4.16 mV) on VDD, against 2 %; estimates
+   * - power at TT, request window
+     - 22.78 mW, of which 15.17 mW macros and 3.30 mW clock; estimates
+   * - cells, area, wire
+     - 49,696 synthesized; 7,631.9 um2 of cells; 466,700 um of wire; utilization 52.64 % (floorplan check); SLVT 16.1 % final, 19.1 % synthesized
+   * - routing, DRC, LVS
+     - pass: no marker, nothing missing from the GDS, no cell differs
+   * - bench figures
+     - 1,000 lookups a kilocycle in the mixed and request windows, latency 7 cycles
+
+The leaf placement closed the clock pin slew (89.1 ps at 7 pins in the closure pass, 51.9 ps now) and the 10 % margin closed the slew pins (321.9 ps, now 306.5 ps at worst). The register skew came down from 76.3 to 71.2 ps and stays over its 60 ps target. The block's drop, 0.657 %, is unchanged from the closure pass and over its 0.5 % share.
+
+The release sign-off, ``signoff run signoff/dir_slice.toml --release -j 12`` on the same build, is given in the README with its verdict. A first call with ``--record`` as well was refused by the command (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``), so ``runs/signoff.csv`` still holds the closure pass's figures.
 
 Open after the pass
 -------------------
 
-- The release pass has not reached GDS. The next pass should route the ECO's edits without the router's DRT-1231: either take the wires off every net and route the whole block from its guides, as the sign-off command's notes on closing describe for ECOs on this kit (the routing stage took about 34 minutes on this machine), or find why the router loses the access point of an untouched pin in its second round. Both are for the next session.
-- The items in the pending list stand with their closure pass figures: the clock tree's skew (76.3 ps against 60 ps) and the block's IR share (0.656 % against 0.5 %). The clock pin slew and the slew pins after the ECO's reroute are no longer in the list, because the flow now repairs their causes (leaf placement, the 10 % margin); no sign-off has yet judged them on a layout built with those fixes.
+- The register skew of ``clk_core``, 71.2 ps against 60 ps (the project's clock tree target), in the pending list. Attempts so far: the SLVT tree, the balancing of the gated branches at the tree stage, and the leaf placement of this pass, with the tree-stage trials of the closure pass.
+- The block's IR share, 0.657 % against 0.5 %, in the pending list, with the grid variants above.
+- The ECO's reroute needs up to three router sessions because of DRT-1231 on untouched pins; its cause is not found.
 - Seen and left alone: the global routing repair of this pass read -59.2 ps after its first round against -23.3 ps in the first release attempt on the other machine, with the same clock stage result (1,190 hold buffers, +31.19 ps and +8.95 ps); both ended positive after the second round.

@@ -148,11 +148,11 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - Release pass
    * - release pass
      - commit f4e4f24, clean clone, ``make signoff THREADS=12``; from the ECO stage on, commit 6b667f8 on the same build
-     - ECO stage: the routing of the edits stopped twice with DRT-1231 and was in its third session at the end of the working session
-     - +20.0 (routed, flow's extraction)
-     - not kept
-     - -2.8 (routed, flow's extraction, before the ECO)
+     - GDS, hand-off, the whole sign-off (SIGNOFF PASS, 28 passed) and the own checks (clock tree check FAIL, 71.2 ps skew); the ECO's reroute took three router sessions (DRT-1231 twice)
+     - +24.6 (sign-off, SS)
      - 0
-     - no router marker after routing; 1,041 and 717 after the first two rounds of the ECO's reroute
-     - not measured
+     - +5.3 (sign-off, FF)
+     - 0
+     - no router marker; sign-off routing, DRC and LVS pass
+     - 11,003 with macros (7,631.9 of cells)
      - Release pass
