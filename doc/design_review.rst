@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it. Rows DR-1 to DR-13 come from that review and rows R2-1 to R2-6 from a second review of the same plan. Rows M-1 to M-3 are faults that the protocol model check found in the rules as first written. Row S-1 comes from a check of the interface specification made after the RTL was written. The plan and the interface specification carry every fix listed here.
 
-The last column gives the state of each test or run in the latest records. The testbench runs (``+test=NAME``) pass on the RTL in the CI run of commit 9604f7d and in the sign-off of the second full pass (commit 12b1bbb), and the sign-off check ``gatesim`` of that pass runs them on the synthesized and the final netlist. Every model of ``make model`` passes, with the figures of Protocol model check, section Results.
+The last column gives the state of each test or run at release 1.0. The testbench runs (``+test=NAME``) pass on the RTL in the sign-off of the release pass (check ``bench``), and its check ``gatesim`` runs them on the synthesized and the final netlist, where they pass too. Every model of ``make model`` passes, with the figures of Protocol model check, section Results, and passed again at the release commit.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +68,7 @@ The last column gives the state of each test or run in the latest records. The t
      - The installed macro Liberty charges 1.345 pJ on both edges of both clock pins whether the macro is used or not, about 52 mW for twelve macros at 800 MHz and three times the 17.5 mW model. IR would be judged against the wrong current.
      - serious
      - The view script writes the model into its run-time copy of the Liberty, 3.125 pJ for each enabled rising edge, and adds no fixed macro power. Results that depend on it are labelled estimates.
-     - sign-off checks ``power`` and ``ir`` over the request window of ``+test=workload``, both pass in the request window run on the second pass's layout, commit 9604f7d's configuration (15.17 mW of macro power and a drop of 0.749 %, estimates)
+     - sign-off checks ``power`` and ``ir`` over the request window of ``+test=workload``, both pass in the release pass (15.17 mW of macro power out of 22.78 mW, and a drop of 0.657 % against the 2 % limit, estimates). The drop is over the plan's 0.5 % share for the block, which stays open.
    * - DR-12
      - Six same-set ``GETX`` whose sharers span two mesh rows need 12 invalidate flits, so lookups fall to 0.5 a cycle, and the plan had no rule for a full invalidate queue.
      - serious
@@ -78,7 +78,7 @@ The last column gives the state of each test or run in the latest records. The t
      - The outline was sized from synthesized area without the scan swap, ties and taps, so placement would start near 55 % in an outline that cannot grow.
      - serious
      - Utilization counts the cells after scan replacement with ties and taps, plus the macros, and the outline is sized from that.
-     - floorplan check (``make check-floorplan``) in CI, passes in the CI run of commit 9604f7d with 51.90 % utilization at floorplan and 52.64 % after placement
+     - floorplan check (``make check-floorplan``) in CI and in the release pass, passes with 51.90 % utilization at floorplan and 52.64 % after placement
    * - R2-1
      - Tiles A and C share line L and both send ``GETX``. C holds A's invalidate until its own grant, which never comes because C only gets ``RETRY`` while A's transaction waits for C's ack.
      - serious

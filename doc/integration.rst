@@ -1,7 +1,7 @@
 Tile integration
 ================
 
-The directory slice is placed in the strip between the tile's LLC slice (north) and its mesh router (south), with its long edges facing them, and the same layout is used in all 64 tiles. You place it in R0, north edge towards the LLC slice. The block is 302.4 x 75.6 um. That outline was fixed at RTL freeze and never grows. In the second full pass (commit 12b1bbb) the core inside it was 285.768 x 71.28 um. The block routes its signals on M2 to M7, and the tile may route only its power mesh on M8 and M9 over it.
+The directory slice is placed in the strip between the tile's LLC slice (north) and its mesh router (south), with its long edges facing them, and the same layout is used in all 64 tiles. You place it in R0, north edge towards the LLC slice. The block is 302.4 x 75.6 um. That outline was fixed at RTL freeze and never grows. In release 1.0 the core inside it is 285.768 x 71.28 um. The block routes its signals on M2 to M7, and the tile may route only its power mesh on M8 and M9 over it.
 
 Ports by edge
 -------------
@@ -54,39 +54,31 @@ Clocks
 
 You supply ``clk_core`` at 1.25 ns and ``clk_cfg`` at 20 ns, with no phase relation between them. Both must run while either reset is asserted, because every reset acts synchronously inside the block. In scan shift both run at 10 ns.
 
-The block has its own clock trees, so every register sees its edge some time after the edge at the clock pin. The tree targets are an insertion delay of at most 400 ps from the ``clk_core`` pin and a skew of at most 60 ps over the registers. Because the same layout sits in all 64 tiles, you deliver the edge to the ``clk_core`` pin of each slice earlier than to your own registers by that insertion delay. The latest figures are below, all at SS. In the closure pass the insertion delay meets its target and the skew misses it.
+The block has its own clock trees, so every register sees its edge some time after the edge at the clock pin. The tree targets are an insertion delay of at most 400 ps from the ``clk_core`` pin and a skew of at most 60 ps over the registers. Because the same layout sits in all 64 tiles, you deliver the edge to the ``clk_core`` pin of each slice earlier than to your own registers by that insertion delay. The figures of release 1.0 are below, all at SS on the routed and extracted design of the release pass (record Release pass). The insertion delay meets its target and the skew misses it.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 22 18 20
 
-   * - run
+   * - check
      - ``clk_core`` insertion delay
      - mean
      - skew
-   * - second full pass, routed and extracted (clock tree check)
-     - 335.6 to 444.8 ps
-     - 377.0 ps
-     - 109.2 ps
-   * - second full pass, sign-off ``clocks`` check
+   * - clock tree check, all 8,361 ``clk_core`` registers
+     - 306.2 to 377.5 ps
+     - 343.1 ps
+     - 71.2 ps
+   * - sign-off ``clocks`` check, port registers
      - not reported
-     - 377 ps
-     - 27.2 ps over the port registers
-   * - closure pass (clean checkout of commit c85b680), routed and extracted (clock tree check)
-     - 307.8 to 384.1 ps
-     - 345.8 ps
-     - 76.3 ps
-   * - closure pass, sign-off ``clocks`` check
-     - not reported
-     - 345.8 ps
-     - 36.8 ps over the port registers
+     - 343.1 ps
+     - 34.7 ps
 
-The second full pass used a tree of LVT buffers, and the closure pass the SLVT tree of commit 2485ce3 with its gated branches balanced.
+At the other corners the mean register arrival of ``clk_core`` is 265.4 ps at TT and 223.1 ps at FF (sign-off of the release pass). The tree is built from SLVT buffers, and its gated branches are balanced and its leaf buffers placed at their registers by the clock stage (Directory slice plan, section Clock tree).
 
 Port budgets
 ------------
 
-Every port budget counts from the clock edge as it reaches the block's registers on average, not from the edge at the clock pin. The constraints refer each budget to the register whose clock arrival is nearest the mean arrival of its clock, and the hand-off SDC names that register with ``-reference_pin``. In the closure pass that edge came 345.8 ps after the edge at ``clk_core`` (377 ps in the second full pass), so a router input with its 500 ps budget must reach its pin within 845.8 ps of the edge at the clock pin. You therefore time your side against the block's mean register edge, which is where your own registers see the clock if you balance them against the slice. Before the block's tree is built (placement, and the CI flow) the budgets count from the ideal edge at the pin.
+Every port budget counts from the clock edge as it reaches the block's registers on average, not from the edge at the clock pin. The constraints refer each budget to the register whose clock arrival is nearest the mean arrival of its clock, and the hand-off SDC names that register with ``-reference_pin``. In release 1.0 that edge comes 343.1 ps after the edge at ``clk_core`` at SS, so a router input with its 500 ps budget must reach its pin within 843.1 ps of the edge at the clock pin. You therefore time your side against the block's mean register edge, which is where your own registers see the clock if you balance them against the slice. Before the block's tree is built (placement, and the CI flow) the budgets count from the ideal edge at the pin.
 
 The table gives the share of the period that the tile may use outside the block. An input budget is the latest arrival at the pin after the reference edge, and an output budget is the time that the tile needs after the pin before the next reference edge. Every minimum delay is 0 ps, so you may change an input right at the reference edge, and the block changes no output before it.
 
@@ -135,7 +127,7 @@ The budgets assume a ``BUFx4_ASAP7_75t_L`` driving every input and 5 fF on every
 Supply and IR drop
 ------------------
 
-The block's VDD and VSS pins are its M7 straps, each running the full height of the core. The tile's M8 straps must cross them, since the block is fed only where they cross. Its IR analysis assumes one VDD and one VSS M8 strap every 10.8 um across the whole block, the VSS straps half a pitch (5.4 um) above the VDD straps. The sign-off configuration lists these crossings as the feed points, 182 for VDD and 189 for VSS on the second full pass's layout, and ``scripts/power_sources.tcl`` writes them from a database. If your M8 straps are wider apart, the block's drop can be larger than below, and the analysis must be run again with your points.
+The block's VDD and VSS pins are its M7 straps, each running the full height of the core. The tile's M8 straps must cross them, since the block is fed only where they cross. Its IR analysis assumes one VDD and one VSS M8 strap every 10.8 um across the whole block, the VSS straps half a pitch (5.4 um) above the VDD straps. The sign-off configuration lists these crossings as the feed points, 182 for VDD and 189 for VSS on the layout of release 1.0, and ``scripts/power_sources.tcl`` writes them from a database. If your M8 straps are wider apart, the block's drop can be larger than below, and the analysis must be run again with your points.
 
 The static IR limit is 2 % per rail from the tile's bumps to every cell. The drops of the tile mesh and of the block grid add, so you must keep your mesh's drop from the bumps to the feed points within what the block leaves. At the sustained rate of one request lookup a cycle the block's worst static drop from its feed points is as follows. It rests on the abstract macro power model, so it is an estimate.
 
@@ -148,20 +140,20 @@ The static IR limit is 2 % per rail from the tile's bumps to every cell. The dro
      - left for the tile mesh
      - worst point
    * - VSS
-     - 0.656 % (4.59 mV)
+     - 0.657 % (4.60 mV)
      - 1.34 %
      - top row of the channel beside bank 11
    * - VDD
-     - 0.596 % (4.17 mV)
+     - 0.595 % (4.16 mV)
      - 1.40 %
      - top row of the channel beside bank 0
 
-These figures come from the sign-off of the closure pass, which takes the activity from 24,820 to 26,800 ns of ``+test=workload``. On the second pass's layout the same window gave 0.749 % on VSS and 0.563 % on VDD. The plan gives the block 0.5 % and the tile mesh 1.5 % (Directory slice plan, section Power grid and IR drop). The block's drop is above that share, which stays open until the grid is changed, so at the sustained rate your mesh must stay within the figures in the table.
+These figures come from the sign-off of the release pass, which takes the activity from 24,820 to 26,800 ns of ``+test=workload``. The plan gives the block 0.5 % and the tile mesh 1.5 % (Directory slice plan, section Power grid and IR drop). The block's drop is above that share, which stays open until the grid is changed, so at the sustained rate your mesh must stay within the figures in the table.
 
 Power
 -----
 
-The power figures below are at the typical corner with the activity of ``+test=workload``, on the closure pass's layout and on the second full pass's. The activity comes from a simulation without cell delays, so glitch power is left out. Every figure rests on the abstract macro power model and is an estimate. The request window is the sustained rate that you should plan for.
+The power figures below are at the typical corner with the activity of ``+test=workload``, on the layout of release 1.0 and, for the other windows, on earlier layouts of the same RTL. The activity comes from a simulation without cell delays, so glitch power is left out. Every figure rests on the abstract macro power model and is an estimate. The request window is the sustained rate that you should plan for.
 
 .. list-table::
    :header-rows: 1
@@ -171,14 +163,10 @@ The power figures below are at the typical corner with the activity of ``+test=w
      - total
      - macros
      - clock
-   * - request window, 24,820 to 26,800 ns, one request lookup a cycle (closure pass, sign-off ``power`` check)
+   * - request window, 24,820 to 26,800 ns, one request lookup a cycle (release pass, sign-off ``power`` check)
      - 22.78 mW
      - 15.17 mW
      - 3.30 mW
-   * - request window on the second full pass's layout (request window run, commit 9604f7d's configuration)
-     - 22.26 mW
-     - 15.17 mW
-     - 2.83 mW
    * - first window, 18,200 to 23,800 ns, about half the lookups completion passes (commit d5c0277's configuration with that window)
      - 19.93 mW
      - 10.26 mW
@@ -217,7 +205,7 @@ Both resets together are safe only where no ack or completion from before them c
 Scan
 ----
 
-Every flop is a scan flop, and the flow stitches 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold the 8,361 ``clk_core`` flops, 557 or 558 each, and chain 15 holds the 65 ``clk_cfg`` flops. These lengths are those of the scan shift simulation of the first full pass. The second full pass has the same 8,426 flops, and its scan shift simulation passed through all 16 chains. Every chain inverts, because the ASAP7 scan flops have only an inverted output. No chain needs a lockup latch, since each stays in one clock domain.
+Every flop is a scan flop, and the flow stitches 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold the 8,361 ``clk_core`` flops, 557 or 558 each, and chain 15 holds the 65 ``clk_cfg`` flops. These are the lengths of the release pass, whose scan shift simulation passed through all 16 chains of the final netlist. Every chain inverts, because the ASAP7 scan flops have only an inverted output. No chain needs a lockup latch, since each stays in one clock domain.
 
 In shift mode ``scan_en`` is 1 and both clocks run at 10 ns. In functional mode ``scan_en`` must be held at 0, and ``scan_out`` has no defined value. The flow writes the order of every chain to ``scan_chains.tsv`` in its build folder, and your test tools take the chains from that file and the final netlist of the same build.
 
@@ -237,7 +225,7 @@ The block is built with ``PTT_ENTRIES`` set to 16, so ``ID[7:0]`` reads 16 and a
    * - cycles from an accepted request flit to its first invalidate or response flit, without contention
      - at most 8
      - 7
-     - second full pass sign-off, and the CI run of commit 9604f7d
+     - sign-off ``bench`` of the release pass
    * - lookups a kilocycle, first window
      - at least 1,000
      - 1,000
@@ -245,7 +233,7 @@ The block is built with ``PTT_ENTRIES`` set to 16, so ``ID[7:0]`` reads 16 and a
    * - lookups a kilocycle, request window
      - none, the run fails instead
      - 1,000
-     - CI run of commit 9604f7d
+     - same
 
 Tile rules
 ----------

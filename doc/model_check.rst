@@ -126,7 +126,7 @@ To show that the checks can fail, two changes were run on copies of the model. W
 Results
 -------
 
-These are the figures of one ``make model`` run with 4 threads. The whole target takes about 4 minutes.
+These are the figures of one ``make model`` run with 4 threads. The whole target takes about 4 minutes. A run with 2 threads on the models of release 1.0 (commit e752b51) found the same states and rules fired, in 62 s, 106 s and 250 s, and no error.
 
 .. list-table::
    :header-rows: 1

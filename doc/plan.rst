@@ -282,15 +282,15 @@ Clock tree
 
 The tree builder builds ``clk_core`` from the west clock pin with ``BUFx12`` and ``BUFx8`` SLVT buffers, estimating the clock wires on M5, whose resistance is about a third of the platform's default estimate. SLVT buffers take the insertion delay under its target. On one placement the LVT tree gave register latencies of 368.9 to 456.4 ps and the SLVT tree 327.8 to 397.4 ps by the placement estimate, with about 1,200 buffers in either, which adds about 2 points to the SLVT share of the cells. The 117 clock gates are sinks of a tree of their own, each with a subtree below it. The builder balances that tree against the register tree with delay buffers from its own estimate of each subtree, and puts four of them ahead of the whole register tree, which left the gated branches between 328 and 408 ps around the ungated registers' 360 to 389 ps. The clock stage therefore balances the gated branches once the tree is built. A gate whose registers' median arrival is more than 5 ps off the median of all registers moves its clock input to the ungated tree net, within 12 um, that brings it closest, and a pass that widens the spread is undone. On the closure placement this narrowed the spread from 60.8 to 57.1 ps by the placement estimate. ``clk_cfg`` gets a small tree of its own.
 
-The builder places each leaf buffer at its branch point, and where that point falls on a macro the buffer is legalized at the macro's edge. In the closure pass one such leaf stood 40 um from its seven registers, whose clock pins then saw 89 ps of slew at TT against the 60 ps limit. Before the gated branches are balanced, the clock stage therefore moves every leaf that stands more than 10 um from the centre of its loads onto the load nearest that centre, and the longer wire goes to the parent net, which drives only buffer inputs. On the closure placement 140 leaves moved, and the register latencies stayed at 344 to 403 ps by the placement estimate. Clock nets are routed on M4 to M7.
+The builder places each leaf buffer at its branch point, and where that point falls on a macro the buffer is legalized at the macro's edge. In the closure pass one such leaf stood 40 um from its seven registers, whose clock pins then saw 89 ps of slew at TT against the 60 ps limit. Before the gated branches are balanced, the clock stage therefore moves every leaf that stands more than 10 um from the centre of its loads onto the load nearest that centre, and the longer wire goes to the parent net, which drives only buffer inputs. In the release pass 140 leaves moved, and the register latencies stayed at 344 to 403 ps by the placement estimate. Clock nets are routed on M4 to M7.
 
 The macro clock pins are taken off the tree while it is built, because the builder would give the macros a tree of their own that is not balanced against the registers that launch into them. Each macro then gets a ``BUFx12`` at its pin edge, since a macro clock pin loads 25 fF, and the buffer taps the register tree where, by the placement estimate, it will arrive about 60 ps ahead of the median register latency. The aim is that the launch register's clock-to-output covers the 50 ps macro hold time, and that the read path into the tag compare gains the same 60 ps, at the cost of 60 ps on the short paths into the macro inputs. On the routed wires of the first full pass the macro clocks arrived between 30 ps ahead of and 54 ps behind the register mean, so the estimate does not yet hold, and hold repair covers the late macros.
 
 The targets of the tree, which the clock tree check holds the routed design to at SS, are a skew of at most 60 ps over the register clock pins of each clock, about 5 % of the ``clk_core`` period, and an insertion delay of at most 400 ps from the clock pin, which the tile's clock must match at every one of the 64 slices.
 
-After the tree the SDC is read again, so that the port budgets count from the built tree's mean arrival, and setup and hold are repaired with both corners loaded, setup to a margin of 20 ps and hold to 10 ps. The setup margin covers what the first full pass lost from the tree to sign-off on the LLC order family (from +7.0 to -10.4 ps). Global routing repairs twice on its routes, the second time on the routes of the first round's edits, because the repair's edits are judged on placement estimates until they are routed. Global routing repairs slew and capacitance to a margin of 10 %, because the detailed router's detours raise slews that the global routes do not show. The ECO stage times the routed database on its extraction, repairs slew and capacitance to the same margin and setup and hold at both corners, and routes its edits. Its result is extracted again and timed, and the driver of any slew, capacitance or fanout miss that is left is swapped to its SLVT twin, which needs no new routing, unless that would take hold below 5 ps.
+After the tree the SDC is read again, so that the port budgets count from the built tree's mean arrival, and setup and hold are repaired with both corners loaded, setup to a margin of 20 ps and hold to 10 ps. The setup margin covers what the first full pass lost from the tree to sign-off on the LLC order family (from +7.0 to -10.4 ps). Global routing repairs twice on its routes, the second time on the routes of the first round's edits, because the repair's edits are judged on placement estimates until they are routed. Global routing repairs slew and capacitance to a margin of 10 %, because the detailed router's detours raise slews that the global routes do not show. The ECO stage times the routed database on its extraction, repairs slew and capacitance to the same margin and setup and hold at both corners, and routes its edits in a router session of its own (``flow/scripts/eco_route.tcl``). Where that session stops with DRT-1231 on a pin without an access point, the flow takes the wires off every net of the named cell and starts a new session, at most five times. Its result is extracted again and timed, and the driver of any slew, capacitance or fanout miss that is left is swapped to its SLVT twin, which needs no new routing, unless that would take hold below 5 ps.
 
-Global routing derates the track capacity of M2 by 65 %, M3 by 50 %, M4 by 30 % and M5 to M7 by 15 %. The stronger derating of the lower layers moves routes up to M5 and M6, which the first full pass left at 9 % and 22 % of their capacity while the detailed router's markers sat on M2. The detailed router runs to its own bound. In the closure pass it reached no markers in five rounds (1 hour 42 minutes on 12 threads).
+Global routing derates the track capacity of M2 by 65 %, M3 by 50 %, M4 by 30 % and M5 to M7 by 15 %. The stronger derating of the lower layers moves routes up to M5 and M6, which the first full pass left at 9 % and 22 % of their capacity while the detailed router's markers sat on M2. The detailed router runs to its own bound. In the release pass it reached no markers in eight rounds (33 minutes 46 seconds on 12 threads), with the global routes at 31.2 % of the derated capacity and no overflow. The ECO's routing of its edits took three router sessions there, because twice the router stopped with DRT-1231 on a flop that the ECO had not touched (record Release pass).
 
 Floorplan
 ---------
@@ -306,14 +306,14 @@ Utilization is the area of the standard cells after scan replacement, with ties 
 
 in um\ :sup:`2`. Here 0.0729 um\ :sup:`2` is the growth of a flop from ``DFFHQNx1`` to ``SDFHx1`` and 280.9 um\ :sup:`2` is one macro (8.36 x 33.6 um). The floorplan script computes these terms from the netlist at every run, so you can check the margin after any RTL change.
 
-.. list-table:: Core area from the last synthesis
+.. list-table:: Core area of release 1.0
    :header-rows: 1
    :widths: 60 40
 
    * - term
      - area (um\ :sup:`2`)
    * - synthesized cells, ties included
-     - 6,504.8
+     - 6,485.5
    * - scan swap of 8,426 flops
      - 614.3
    * - taps and end caps, estimated
@@ -321,11 +321,11 @@ in um\ :sup:`2`. Here 0.0729 um\ :sup:`2` is the growth of a flop from ``DFFHQNx
    * - twelve macros
      - 3,370.8
    * - sum
-     - 10,610.3
+     - 10,591.0
    * - core at 52 %
-     - 20,404
+     - 20,367
 
-The core height is a whole number of 2.16 um steps (8 rows of 0.27 um), because that puts the M4 pins of a macro row flush with the core top on the M4 tracks. The die leaves 2.16 um north and south of the core and is 4:1. For the area above that gives an ideal core height of 69.8 um. The step below (69.12 um) would make the core too wide for a 4:1 die, so the core is 71.28 um high and 286.416 um wide (20,404 / 71.28, rounded up to a multiple of four sites). The die is then widened to exactly 4:1, which leaves about 8 um without cells at the east and west ends. The terms above are those of the first placement of the committed RTL. The table below is the trial netlist placement at commit 90214d6, after the region slot write was rewritten, where the core came out 0.432 um narrower.
+The core height is a whole number of 2.16 um steps (8 rows of 0.27 um), because that puts the M4 pins of a macro row flush with the core top on the M4 tracks. The die leaves 2.16 um north and south of the core and is 4:1. For the area above that gives an ideal core height of 69.8 um. The step below (69.12 um) would make the core too wide for a 4:1 die, so the core is 71.28 um high and 285.768 um wide (20,367 / 71.28, rounded up to a multiple of four sites). The die is then widened to exactly 4:1, which leaves about 8 um without cells at the east and west ends. The terms above are those that the floorplan stage printed in the release pass.
 
 .. list-table:: Outline as built
    :header-rows: 1
@@ -334,25 +334,27 @@ The core height is a whole number of 2.16 um steps (8 rows of 0.27 um), because 
    * - item
      - value
    * - core
-     - 285.984 x 71.28 um
+     - 285.768 x 71.28 um
    * - die
      - 302.4 x 75.6 um
    * - utilization at floorplan
-     - 51.89 %
+     - 51.90 %
    * - utilization after placement
-     - 52.28 %
+     - 52.64 %
    * - cells, synthesized
-     - 49,695
+     - 49,696
    * - cells, placed (taps excluded)
-     - 50,855
-   * - flops, all ``SDFHx1``
+     - 51,507
+   * - flops, scan flops of the ``SDFH`` family
      - 8,426
-   * - SLVT share, synthesized and placed
-     - 19.0 % and 14.6 %
+   * - SLVT share, synthesized, placed and final
+     - 19.1 %, 14.5 % and 16.1 %
+   * - standard cell area, final
+     - 7,631.9 um\ :sup:`2`
    * - ``PTT_ENTRIES``
      - 16
 
-These figures come from the placement run recorded in ``runs/`` (trial netlist). After RTL freeze the outline stays as it is and never grows.
+These figures come from the release pass (record Release pass), the placed cell count and SLVT share from its placement report. After RTL freeze the outline stays as it is and never grows.
 
 Macro row
 ~~~~~~~~~
@@ -421,9 +423,9 @@ Power grid and IR drop
 
 The block grid has M1 rails with M2 followpins, and straps on M5, M6 and M7. At least one VDD and one VSS M5 strap crosses each macro, and a macro grid joins its M4 supply pins to M5. The block's power pins are its M7 straps, and every M7 strap runs the full height of the core. The tile's M8 and M9 mesh runs above the block, and the block is fed where its M7 straps cross the tile's M8 straps. The analysis assumes one VDD and one VSS M8 strap every 10.8 um, so no point of an M7 strap is more than 5.4 um from a feed. The sign-off configuration lists these crossings as the supply sources, because a grid fed over all of its top straps shows almost no drop.
 
-The static IR limit is 2 % of the supply per rail, counted from the tile's bumps to every cell. The drops of the tile mesh and of the block grid add, so the limit is shared. The block takes 0.5 % from its feed points, and the tile's mesh may drop 1.5 % from the bumps to those feed points. The tile gets the larger share because its mesh carries the current of the whole tile. The block does not meet its share yet. At one request lookup a cycle its drop is 0.656 % in the closure pass (0.749 % on the second pass's layout), an estimate, and most of it lies between the macros' M4 pins and the M7 straps, where each macro reaches M6 and M7 through a few narrow via arrays (see the Closure pass record).
+The static IR limit is 2 % of the supply per rail, counted from the tile's bumps to every cell. The drops of the tile mesh and of the block grid add, so the limit is shared. The block takes 0.5 % from its feed points, and the tile's mesh may drop 1.5 % from the bumps to those feed points. The tile gets the larger share because its mesh carries the current of the whole tile. The block does not meet its share. At one request lookup a cycle its drop is 0.657 % (4.60 mV) on VSS and 0.595 % on VDD in the release pass, an estimate, and most of it lies between the macros' M4 pins and the M7 straps, where each macro reaches M6 and M7 through a few narrow via arrays (see the Closure pass record).
 
-Macro power follows the abstract model of the requirements, 2.5 mW for each accessed macro, with six reads and one write a lookup (17.5 mW at one lookup a cycle). The installed Liberty of ``fakeregfile_128x64`` charges 1.345 pJ on both edges of both clock pins whether the macro is accessed or not. The view script therefore writes the model into its run-time copy of the Liberty, 3.125 pJ on the rising edge of ``rclk`` while ``ren_in`` is high and of ``wclk`` while ``wen_in`` is high, and nothing otherwise. The workload's own access pattern then sets the macro power, and no fixed macro power is added. Every power and IR result that depends on this model is an estimate and is labelled as one. Power and IR drop are taken over the request window of ``+test=workload``, where every lookup is a request. In the closure pass that window gave 22.78 mW at the typical corner, 15.17 mW of it in the macros, because a request that changes nothing reads six macros and writes none. Both are estimates.
+Macro power follows the abstract model of the requirements, 2.5 mW for each accessed macro, with six reads and one write a lookup (17.5 mW at one lookup a cycle). The installed Liberty of ``fakeregfile_128x64`` charges 1.345 pJ on both edges of both clock pins whether the macro is accessed or not. The view script therefore writes the model into its run-time copy of the Liberty, 3.125 pJ on the rising edge of ``rclk`` while ``ren_in`` is high and of ``wclk`` while ``wen_in`` is high, and nothing otherwise. The workload's own access pattern then sets the macro power, and no fixed macro power is added. Every power and IR result that depends on this model is an estimate and is labelled as one. Power and IR drop are taken over the request window of ``+test=workload``, where every lookup is a request. In the release pass that window gave 22.78 mW at the typical corner, 15.17 mW of it in the macros, because a request that changes nothing reads six macros and writes none. Both are estimates.
 
 Timing budgets
 --------------
@@ -477,7 +479,7 @@ The clock period is 1,250 ps with 35 ps of setup and 8 ps of hold uncertainty, t
 
 The same-set forward path is one cycle long and spans the macro row, because the forwarded entry meets the words of the end ways, so it is timed as part of UP. The correction sits in TC rather than in UP, which keeps UP for the forwarding and the state logic. Paths from a macro rest on its typical-only timing view, so their slack is an estimate.
 
-Placement at SS (ideal clocks, 5 % derates, 35 ps setup uncertainty) meets setup with a WNS and TNS of 0 and a worst slack of +42.2 ps at commit 90214d6 (+14.1 ps at the first placement of the committed RTL). Hold shows -7.7 ps before the clock tree. In the first full pass, with extracted wires and a built tree, sign-off found setup 10.4 ps short on 16 endpoints of the LLC order family below, and hold met with 3.3 ps to spare at FF, so the tree's skew and the routed wires took the whole setup margin of that family. With a setup margin of 20 ps after the tree, the second full pass met setup at sign-off with +9.3 ps and hold with +1.6 ps, and the closure pass, with global routing repairing twice, with +32.5 ps and +7.4 ps.
+Placement at SS (ideal clocks, 5 % derates, 35 ps setup uncertainty) meets setup with a WNS and TNS of 0 and a worst slack of +42.2 ps at commit 90214d6 (+14.1 ps at the first placement of the committed RTL). Hold shows -7.7 ps before the clock tree. In the first full pass, with extracted wires and a built tree, sign-off found setup 10.4 ps short on 16 endpoints of the LLC order family below, and hold met with 3.3 ps to spare at FF, so the tree's skew and the routed wires took the whole setup margin of that family. With a setup margin of 20 ps after the tree, the second full pass met setup at sign-off with +9.3 ps and hold with +1.6 ps, and the closure pass, with global routing repairing twice, with +32.5 ps and +7.4 ps. The release pass, which also repairs slew to a margin and times the ECO on a new extraction, met them with +24.6 ps at SS and +5.3 ps at FF, about 2 % of the period for setup.
 
 .. list-table:: Worst placed paths
    :header-rows: 1

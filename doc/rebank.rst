@@ -37,22 +37,22 @@ The 256x64 figures are those of the installed kit's ``fakeram_256x64`` view, whi
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-The macro area falls by 842 um\ :sup:`2`. At the plan's 52 % utilization, the second full pass's 7,201.1 um\ :sup:`2` of cells with six 256x64 macros would have needed a core of about 21,950 um\ :sup:`2`, against the 20,369.5 um\ :sup:`2` built. The cost is in the shape. The block now has twice the macros, each with its halo and a pin field along one edge, in a narrow strip. The two banks of a way face each other across a 15.02 um channel with the way's comparator between them, bank 0 mirrored and bank 1 in R0, so that both pin fields open onto the channel. Neighbouring ways stand back to back, abutted within one site. With six channels and a 20.04 um central gap the row is 210.48 um wide. It sits centred in the 285.768 x 71.28 um core of the second full pass, with about 38 um left at each end, inside the frozen die of 302.4 x 75.6 um. The macros are also lower (33.6 um against 42.0 um), which leaves a band of 37.68 um under the row for the logic. The derivation is in the plan, section Floorplan.
+The macro area falls by 842 um\ :sup:`2`. At the plan's 52 % utilization, the 7,201.1 um\ :sup:`2` of cells of release 1.0 after the scan swap, with ties and taps, would have needed a core of about 21,950 um\ :sup:`2` with six 256x64 macros, against the 20,369.5 um\ :sup:`2` built (floorplan check of the release pass, 51.90 % at floorplan and 52.64 % after placement). Routed, the release pass holds 7,631.9 um\ :sup:`2` of standard cells. The cost is in the shape. The block now has twice the macros, each with its halo and a pin field along one edge, in a narrow strip. The two banks of a way face each other across a 15.02 um channel with the way's comparator between them, bank 0 mirrored and bank 1 in R0, so that both pin fields open onto the channel. Neighbouring ways stand back to back, abutted within one site. With six channels and a 20.04 um central gap the row is 210.48 um wide. It sits centred in the 285.768 x 71.28 um core of release 1.0, with about 38 um left at each end, inside the frozen die of 302.4 x 75.6 um. The macros are also lower (33.6 um against 42.0 um), which leaves a band of 37.68 um under the row for the logic. The derivation is in the plan, section Floorplan.
 
 Timing
 ~~~~~~
 
-The bank select is a 64-bit 2:1 multiplexer in each channel, driven by the registered bit 13, between the macro outputs and the syndrome. It lies in TC together with the correction and the tag compare, all within one cycle, so the banks of a way must stay close to their comparator. ``way_compare`` is not fenced, and part of the compare logic of ways 0 and 1 is placed outside its channel. The same-set forward path is also one cycle. It runs the length of the macro row, because the forwarded entry meets the words of the end ways, whose comparators are 89 um from the centre. It is timed as part of UP. In the trial netlist placement at commit 90214d6 the worst path was the PTT allocation after a WB forward, in UP, at +42.2 ps, and the next family (+59.9 ps) was in WB, not in TC. The second full pass (commit 12b1bbb) met setup at sign-off with +9.3 ps at SS. Every path from a macro rests on its typical-only timing view, so these slacks are estimates.
+The bank select is a 64-bit 2:1 multiplexer in each channel, driven by the registered bit 13, between the macro outputs and the syndrome. It lies in TC together with the correction and the tag compare, all within one cycle, so the banks of a way must stay close to their comparator. ``way_compare`` is not fenced, and part of the compare logic of ways 0 and 1 is placed outside its channel. The same-set forward path is also one cycle. It runs the length of the macro row, because the forwarded entry meets the words of the end ways, whose comparators are 89 um from the centre. It is timed as part of UP. In the trial netlist placement at commit 90214d6 the worst path was the PTT allocation after a WB forward, in UP, at +42.2 ps, and the next family (+59.9 ps) was in WB, not in TC. The release pass met setup at sign-off with +24.6 ps at SS, on a path from ``u_dir_update.ptt_region[1]`` to ``u_dir_update.arm_mask[18]`` in WB, so no path of TC or of the forward path sets the block's worst slack. Hold met with +5.3 ps at FF, on a macro write enable. Every path from or to a macro rests on its typical-only timing view, so these slacks are estimates.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The rebank holds the bounds of the 256x64 plan. The first invalidate or response flit is valid in cycle 7 of the 8 allowed, and the cycle added since that plan comes from the ingress input register, not from the rebank. The testbench run ``+test=workload`` measured 7 cycles and 1,000 lookups a kilocycle in its first window in the sign-off of the second full pass and in the CI run of commit 9604f7d. Its request window, which offers one request a cycle with same-set and same-line pairs back to back, printed ``FIGURE request_lookups_per_kcycle 1000`` in the CI run of commit 9604f7d.
+The rebank holds the bounds of the 256x64 plan. The first invalidate or response flit is valid in cycle 7 of the 8 allowed, and the cycle added since that plan comes from the ingress input register, not from the rebank. The testbench run ``+test=workload`` measured 7 cycles and 1,000 lookups a kilocycle in its first window in the sign-off of the release pass. Its request window, which offers one request a cycle with same-set and same-line pairs back to back, gave 1,000 lookups a kilocycle in the same sign-off. The sign-off check ``gatesim`` runs the same testbench on the synthesized and final netlists.
 
 Power
 ~~~~~
 
-IR analysis uses the abstract model of 2.5 mW for each accessed 128x64 macro, six read and one written a lookup, which is 17.5 mW at one lookup a cycle. The run-time copy of the macro Liberty carries this model as 3.125 pJ on each enabled rising clock edge. The request window run on the second pass's layout, commit 9604f7d's configuration, gave 15.17 mW of macro power, an estimate. It stays under 17.5 mW because most requests of that window read six banks and write none.
+IR analysis uses the abstract model of 2.5 mW for each accessed 128x64 macro, six read and one written a lookup, which is 17.5 mW at one lookup a cycle. The run-time copy of the macro Liberty carries this model as 3.125 pJ on each enabled rising clock edge. The sign-off of the release pass gave 15.17 mW of macro power over the request window at the typical corner, out of 22.78 mW for the block, both estimates. It stays under 17.5 mW because most requests of that window read six banks and write none.
 
 Flow guard
 ~~~~~~~~~~
