@@ -156,3 +156,13 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - no router marker; sign-off routing, DRC and LVS pass
      - 11,003 with macros (7,631.9 of cells)
      - Release pass
+   * - clock branch trim trial
+     - scratch checkout of commit e752b51 with a new trim step in the clock stage, on the release rebuild's placement, ``make cts grt THREADS=3``, not committed
+     - global routing
+     - +3.8 (global routes, after repair)
+     - not kept
+     - +10.1 (global routes, after repair)
+     - 0
+     - not run
+     - not measured
+     - Clock branch trim
