@@ -91,6 +91,86 @@ Parasitics and constraints
 
 ASAP7 has one set of extraction rules, so the slow and fast SPEF files are the same extraction of the routed database with ``rcx_patterns.rules``. The SDC of each mode is written by ``write_sdc`` from a slow corner session on that SPEF. The port budgets are then fixed to the register whose clock arrival is nearest the mean, as ``-reference_pin`` options, so the files can be read on the hand-off netlist in any STA session, without the sign-off helper that the source constraints call.
 
+Model check of release 1.0
+--------------------------
+
+On the views of the release build (a clean clone of commit e752b51, record Release pass), ``make check-handoff`` passed at both corners. Every arc of the models agreed with the block's own timing within 0.7 ps, and every fast clock-to-output lies below the slow one. The figures are in ps, with 5 fF on every output. The setup and hold figures of the register port inputs rest on ``clk_cfg``, the others on ``clk_core``. No arc passes through a macro, so the typical-only SRAM view enters these figures only through the clock pin load of the macros on the clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - arc
+     - slow model
+     - slow block
+     - fast model
+     - fast block
+   * - ``clk_core`` to ``rtr_rsp_valid``
+     - 542.4
+     - 542.8
+     - 332.5
+     - 332.8
+   * - ``clk_core`` to ``rtr_inv_flit[0]``
+     - 443.7
+     - 444.0
+     - 280.4
+     - 280.7
+   * - ``clk_core`` to ``rtr_req_credit``
+     - 446.0
+     - 446.3
+     - 277.9
+     - 278.2
+   * - ``clk_core`` to ``llc_req_valid``
+     - 484.2
+     - 484.9
+     - 300.9
+     - 301.5
+   * - ``clk_cfg`` to ``cfg_ack``
+     - 176.9
+     - 177.4
+     - 99.4
+     - 99.9
+   * - setup of ``rtr_req_valid`` to ``clk_core``
+     - -155.2
+     - -155.2
+     - -134.1
+     - -134.1
+   * - hold of ``rtr_req_valid`` to ``clk_core``
+     - 200.1
+     - 200.1
+     - 161.5
+     - 161.5
+   * - setup of ``rtr_ack_flit[6]`` to ``clk_core``
+     - -154.4
+     - -154.4
+     - -135.0
+     - -135.0
+   * - hold of ``rtr_ack_flit[6]`` to ``clk_core``
+     - 190.5
+     - 190.5
+     - 156.8
+     - 156.8
+   * - setup of ``llc_cpl_valid`` to ``clk_core``
+     - -138.3
+     - -138.3
+     - -127.3
+     - -127.3
+   * - hold of ``llc_cpl_valid`` to ``clk_core``
+     - 188.7
+     - 188.7
+     - 157.8
+     - 157.8
+   * - setup of ``cfg_req`` to ``clk_cfg``
+     - 148.3
+     - 148.3
+     - 79.9
+     - 79.9
+   * - hold of ``cfg_req`` to ``clk_cfg``
+     - -25.5
+     - -25.5
+     - -5.8
+     - -5.8
+
 Views of an earlier database
 ----------------------------
 

@@ -205,7 +205,7 @@ Both resets together are safe only where no ack or completion from before them c
 Scan
 ----
 
-Every flop is a scan flop, and the flow stitches 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold the 8,361 ``clk_core`` flops, 557 or 558 each, and chain 15 holds the 65 ``clk_cfg`` flops. These are the lengths of the release pass, whose scan shift simulation passed through all 16 chains of the final netlist. Every chain inverts, because the ASAP7 scan flops have only an inverted output. No chain needs a lockup latch, since each stays in one clock domain.
+Every flop is a scan flop, and the flow stitches 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold the 8,361 ``clk_core`` flops, 557 or 558 each, and chain 15 holds the 65 ``clk_cfg`` flops. These are the lengths of the release pass, whose scan shift simulation passed through all 16 chains of the final netlist. Every stage inverts, because the ASAP7 scan flops have only an inverted output, so a chain of 558 flops (chains 0, 2, 5, 7, 10 and 12) returns the bits as shifted in and the others return them inverted, as the scan shift simulation of the release pass found. No chain needs a lockup latch, since each stays in one clock domain.
 
 In shift mode ``scan_en`` is 1 and both clocks run at 10 ns. In functional mode ``scan_en`` must be held at 0, and ``scan_out`` has no defined value. The flow writes the order of every chain to ``scan_chains.tsv`` in its build folder, and your test tools take the chains from that file and the final netlist of the same build.
 

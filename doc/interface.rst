@@ -447,7 +447,7 @@ When ``core_rst_n`` and ``cfg_rst_n`` are low together, each domain does what it
 Scan
 ----
 
-In functional mode ``scan_en`` is 0 and ``scan_out`` is 0 in the RTL. The flow stitches 16 chains between ``scan_in[i]`` and ``scan_out[i]``. The chains invert, since ASAP7 scan flip-flops have only an inverted output.
+In functional mode ``scan_en`` is 0 and ``scan_out`` is 0 in the RTL. The flow stitches 16 chains between ``scan_in[i]`` and ``scan_out[i]``. Each stage inverts, since ASAP7 scan flip-flops have only an inverted output, so a chain of even length returns the bits as shifted in and one of odd length returns them inverted.
 
 Meeting cases and their tests
 -----------------------------

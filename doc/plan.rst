@@ -269,7 +269,7 @@ The 4-bit epoch is a ``clk_core`` register outside the core reset. It is cleared
 Scan and clock gating
 ---------------------
 
-Every flop is a scan flop (``SDFH``), swapped for its plain twin in the floorplan stage. The placement stage stitches 16 chains after global placement, each chain in one clock domain, so no lockup latches are needed. Chain 15 holds the 65 ``clk_cfg`` flops. Chains 0 to 14 take the ``clk_core`` flops in 15 vertical slices of equal count (557 or 558 flops each at 8,426 flops), ordered in a serpentine inside each slice. The chains invert, because the ASAP7 scan flops have only an inverted output. Each synchronizer is stitched in stage order, so that a first stage feeds only its second stage in both modes, and no chain ends on a flop that takes a raw reset or the other clock domain. Every scan port gets a buffer, as every other port does.
+Every flop is a scan flop (``SDFH``), swapped for its plain twin in the floorplan stage. The placement stage stitches 16 chains after global placement, each chain in one clock domain, so no lockup latches are needed. Chain 15 holds the 65 ``clk_cfg`` flops. Chains 0 to 14 take the ``clk_core`` flops in 15 vertical slices of equal count (557 or 558 flops each at 8,426 flops), ordered in a serpentine inside each slice. Each stage inverts, because the ASAP7 scan flops have only an inverted output, so a chain of even length does not invert as a whole. Each synchronizer is stitched in stage order, so that a first stage feeds only its second stage in both modes, and no chain ends on a flop that takes a raw reset or the other clock domain. Every scan port gets a buffer, as every other port does.
 
 Once the clock tree is built, each chain is ordered again inside its own slice, by clock leaf first and by place second. Neighbours on one leaf shift with no skew between them, so the direct links from ``QN`` to ``SI`` need hold buffers only where the chain passes from one leaf to the next. The stage writes the chains to ``build/flow/scan_chains.tsv``, which the scan shift simulation reads, and the floorplan check walks them in the database from each ``scan_in`` to its ``scan_out``.
 
@@ -284,7 +284,7 @@ The tree builder builds ``clk_core`` from the west clock pin with ``BUFx12`` and
 
 The builder places each leaf buffer at its branch point, and where that point falls on a macro the buffer is legalized at the macro's edge. In the closure pass one such leaf stood 40 um from its seven registers, whose clock pins then saw 89 ps of slew at TT against the 60 ps limit. Before the gated branches are balanced, the clock stage therefore moves every leaf that stands more than 10 um from the centre of its loads onto the load nearest that centre, and the longer wire goes to the parent net, which drives only buffer inputs. In the release pass 140 leaves moved, and the register latencies stayed at 344 to 403 ps by the placement estimate. Clock nets are routed on M4 to M7.
 
-The macro clock pins are taken off the tree while it is built, because the builder would give the macros a tree of their own that is not balanced against the registers that launch into them. Each macro then gets a ``BUFx12`` at its pin edge, since a macro clock pin loads 25 fF, and the buffer taps the register tree where, by the placement estimate, it will arrive about 60 ps ahead of the median register latency. The aim is that the launch register's clock-to-output covers the 50 ps macro hold time, and that the read path into the tag compare gains the same 60 ps, at the cost of 60 ps on the short paths into the macro inputs. On the routed wires of the first full pass the macro clocks arrived between 30 ps ahead of and 54 ps behind the register mean, so the estimate does not yet hold, and hold repair covers the late macros.
+The macro clock pins are taken off the tree while it is built, because the builder would give the macros a tree of their own that is not balanced against the registers that launch into them. Each macro then gets a ``BUFx12`` at its pin edge, since a macro clock pin loads 25 fF, and the buffer taps the register tree where, by the placement estimate, it will arrive about 60 ps ahead of the median register latency. The aim is that the launch register's clock-to-output covers the 50 ps macro hold time, and that the read path into the tag compare gains the same 60 ps, at the cost of 60 ps on the short paths into the macro inputs. On the routed wires of the release pass the 24 macro clock pins arrive between 55.7 ps ahead of and 48.0 ps behind the register mean (clock tree check, SS), so the estimate does not hold for every macro, and hold repair covers the late ones.
 
 The targets of the tree, which the clock tree check holds the routed design to at SS, are a skew of at most 60 ps over the register clock pins of each clock, about 5 % of the ``clk_core`` period, and an insertion delay of at most 400 ps from the clock pin, which the tile's clock must match at every one of the 64 slices.
 

@@ -122,7 +122,36 @@ Figures of the sign-off of the release pass (``signoff run signoff/dir_slice.tom
 
 The leaf placement closed the clock pin slew (89.1 ps at 7 pins in the closure pass, 51.9 ps now) and the 10 % margin closed the slew pins (321.9 ps, now 306.5 ps at worst). The register skew came down from 76.3 to 71.2 ps and stays over its 60 ps target. The block's drop, 0.657 %, is unchanged from the closure pass and over its 0.5 % share.
 
-The release sign-off, ``signoff run signoff/dir_slice.toml --release -j 12`` on the same build, is given in the README with its verdict. A first call with ``--record`` as well was refused by the command (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``), so ``runs/signoff.csv`` still holds the closure pass's figures.
+The release sign-off, ``signoff run signoff/dir_slice.toml --release -j 12`` on the same build, is given in the README with its verdict. A first call with ``--record`` as well was refused by the command (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``), so ``runs/signoff.csv`` kept the closure pass's figures until the release rebuild below recorded its own.
+
+The release rebuild
+-------------------
+
+To record the figures in ``runs/signoff.csv`` and to rebuild the views for the documents, a clean clone of the release commit e752b51 ran ``make signoff THREADS=12`` on an empty build folder on another machine of this kind, from 17:51 UTC. Every stage gave the figures of the release pass above: the clock stage moved the same 140 leaves (344.1 to 403.3 ps, median 380.5 ps), took 1,190 hold buffers and ended at +31.19 ps and +8.95 ps; global routing repaired to -59.2 and 1.9 ps, then 3.0 and 10.0 ps; the router reached no marker in eight rounds with the same counts (15,677, 1,907, 1,043, 26, 2, 1, 1, 0) and 467,272 um, in 1 hour 33 minutes on this slower machine; and the ECO stage read ``eco: routed worst setup 20.0 ps, hold -2.8 ps, 4 slew, capacitance or fanout violations`` and wrote ``eco: 50 nets to route again``.
+
+The ECO's routing was shortened by hand. In the release pass the first two router sessions had stopped with DRT-1231 at ``u_pending_table.g_entry\[12\].held_opcode\[0\]$_DFF_P_/D`` and then at ``u_ack_queue.g_entry\[0\].held\[24\]$_DFF_P_/SI``, about an hour each on this machine. Once the first session had started, ``make`` was stopped, those two pins were written to ``build/flow/eco_access.txt``, and ``eco_route.tcl`` ran once with the flow's settings and 12 threads, as the third session of the release pass had. It took the wires off both flops' five nets each and routed to no marker in four rounds (1,068, 717, 715, 0; 59 minutes). Whether the first two sessions would have stopped at the same pins on this machine was not run. The stage's extraction and driver swap then ran by hand with the flow's commands and read ``eco: rerouted worst setup 24.6 ps, hold 5.3 ps, 0 slew, capacitance or fanout violations`` and ``eco: 0 drivers swapped``, as in the release pass, and ``make gds handoff THREADS=12`` went on from that database.
+
+The sign-off ran as ``signoff run signoff/dir_slice.toml --record -j 11`` beside ``make own-checks THREADS=4``, in place of the sign-off inside ``make signoff``:
+
+::
+
+    SIGNOFF PASS dir_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    own-checks: check-floorplan PASS
+    own-checks: check-floorplan-cases PASS
+    own-checks: checks FAIL
+    own-checks: checks-cases PASS
+    own-checks: check-handoff PASS
+    own-checks: check-handoff-cases PASS
+
+Every figure of the sign-off table above came out the same: setup +24.6 ps, hold +5.3 ps, slew 306.5 ps, clock pin slew 51.9 ps, port register spread 34.7 ps at a mean of 343.1 ps, drop 0.657 % on VSS and 0.595 % on VDD, 22.78 mW, 7,631.9 um\ :sup:`2`, and a clean routing, DRC and LVS. ``checks`` failed on the clock tree check alone, with the same 306.2 to 377.5 ps and 71.2 ps of skew. The scan shift simulation passed on all 16 chains, and ``check-handoff`` passed with every model arc within 0.7 ps of the block's own timing (Hand-off views, section Model check of release 1.0). ``runs/signoff.csv`` now holds this run's figures, which differ from the closure pass's in setup, hold, cell area, wire length and power.
+
+Then ``signoff run signoff/dir_slice.toml --release -j 14`` on the same build compared the figures with that record and ended with:
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dir_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Open after the pass
 -------------------

@@ -166,3 +166,13 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - not run
      - not measured
      - Clock branch trim
+   * - release rebuild
+     - commit e752b51, clean clone, ``make signoff THREADS=12`` on another machine of this kind; the ECO's routing seeded with the release pass's two DRT-1231 pins; ``signoff run --record``
+     - GDS, hand-off, the whole sign-off (SIGNOFF PASS, 28 passed, figures recorded in ``runs/signoff.csv``) and the own checks (clock tree check FAIL, 71.2 ps skew)
+     - +24.6 (sign-off, SS)
+     - 0
+     - +5.3 (sign-off, FF)
+     - 0
+     - no router marker; sign-off routing, DRC and LVS pass
+     - 11,003 with macros (7,631.9 of cells)
+     - Release pass

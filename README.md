@@ -8,7 +8,7 @@ The picture is the final layout of the release pass: the macro row along the nor
 
 ## Targets and results
 
-Release 1.0 is tagged `v1.0`. Its figures come from the release pass: `make signoff THREADS=12` in a fresh clone of commit f4e4f24 with an empty build folder, continued from the ECO stage at commit 6b667f8 on the same build, after the first ECO routing stopped on a router error (record: Release pass). The sign-off inside it gave **SIGNOFF PASS** (28 checks passed), and `signoff run signoff/dir_slice.toml --release -j 12` on the same build gave **SIGNOFF PASS** as well. Later commits change only documents, records, the pending list and the README. The sign-off command signs the block off; two of the project's own targets are still missed and stand in `signoff/pending`: the clock tree's register skew (71.2 ps against 60 ps, the project's `check-clock-tree`, which fails) and the block's share of the IR limit (0.657% against the plan's 0.5%). Every figure that passes through an SRAM macro rests on its typical-only view, and every power and IR figure on the abstract macro model, so both are estimates.
+Release 1.0 is tagged `v1.0`. Its figures come from the release pass: `make signoff THREADS=12` in a fresh clone of commit f4e4f24 with an empty build folder, continued from the ECO stage at commit 6b667f8 on the same build, after the first ECO routing stopped on a router error (record: Release pass). The sign-off inside it gave **SIGNOFF PASS** (28 checks passed), and `signoff run signoff/dir_slice.toml --release -j 12` on the same build gave **SIGNOFF PASS** as well. A clean clone of commit e752b51, rebuilt with `make signoff THREADS=12` on another machine of this kind, gave every figure below again, with the ECO's router sessions shortened by hand as the record says; its sign-off with `--record` gave **SIGNOFF PASS** (28 passed) and wrote `runs/signoff.csv`, and its `--release` sign-off, which compares the figures with that record, gave **SIGNOFF PASS** (29 passed, `record` 18 of 18 items) (record: Release pass, section The release rebuild). Later commits change only documents, records, the pending list and the README. The sign-off command signs the block off; two of the project's own targets are still missed and stand in `signoff/pending`: the clock tree's register skew (71.2 ps against 60 ps, the project's `check-clock-tree`, which fails) and the block's share of the IR limit (0.657% against the plan's 0.5%). Every figure that passes through an SRAM macro rests on its typical-only view, and every power and IR figure on the abstract macro model, so both are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -39,10 +39,11 @@ Open:
 - the clock tree's register skew, 71.2 ps against its 60 ps target (the insertion delay meets its 400 ps), in `signoff/pending`; the project's clock tree check fails on it;
 - the block's IR drop, 0.657% at the sustained rate, over the 0.5% share that the plan gives it, in `signoff/pending`; grid variants solved on two layouts reach about 0.49% at best, for half of M6;
 - the ECO stage's routing of its edits can stop with the router's DRT-1231 on pins of cells the ECO did not touch; the stage clears the named cell's nets and routes again, which took three sessions in the release pass. The cause is not found.
+- a trial that swaps the threshold voltage of early and late clock branches halved the register spread at the tree stage (59.2 to 30.7 ps) and took it from 67.9 to 54.7 ps on global routes; it is not routed and not in the release (record: Clock branch trim).
 
 ### Release 1.0
 
-Tag `v1.0`. The build is the release pass above; the tagged commit differs from 6b667f8 only in documents, records, the pending list and the README. `make handoff` builds the views into `build/handoff/` (page Hand-off views): the GDS (the kit's `fakeregfile_128x64` has no layout, so its twelve instances are empty cells), the netlists with and without supplies, the DEF, the LEF abstract, a Liberty timing model for each of the slow and fast corners, SPEF for both and the SDC of each mode. `check-handoff` and `check-handoff-cases` passed on the release build.
+Tag `v1.0`, on the commit that carries the release rebuild's records and the documents brought to the release figures. It was first set on commit e752b51 and moved there, since the documents landed later. The builds are the release pass and the release rebuild above; the tagged commit differs from 6b667f8 and from e752b51 only in documents, records, the pending list and the README, so its flow inputs, RTL and constraints are theirs. `make handoff` builds the views into `build/handoff/` (page Hand-off views): the GDS (the kit's `fakeregfile_128x64` has no layout, so its twelve instances are empty cells), the netlists with and without supplies, the DEF, the LEF abstract, a Liberty timing model for each of the slow and fast corners, SPEF for both and the SDC of each mode. `check-handoff` and `check-handoff-cases` passed on both release builds; the model check's figures are in Hand-off views, section Model check of release 1.0.
 
 A walk through the README as a new user, in a fresh clone with an empty home folder at commit 6ebf235: `make bench` gave the expected SIGNOFF PARTIAL with lock, design and bench passing (15 of 15 bench items), and `make model` passed every model. `.ci/run` ran green in the CI dry run below, and `make signoff` is the release pass. Nothing failed; the one surprise is that `make signoff` exits non-zero whenever a project check fails, here the clock tree check.
 
