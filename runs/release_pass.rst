@@ -129,7 +129,7 @@ The release rebuild
 
 To record the figures in ``runs/signoff.csv`` and to rebuild the views for the documents, a clean clone of the release commit e752b51 ran ``make signoff THREADS=12`` on an empty build folder on another machine of this kind, from 17:51 UTC. Every stage gave the figures of the release pass above: the clock stage moved the same 140 leaves (344.1 to 403.3 ps, median 380.5 ps), took 1,190 hold buffers and ended at +31.19 ps and +8.95 ps; global routing repaired to -59.2 and 1.9 ps, then 3.0 and 10.0 ps; the router reached no marker in eight rounds with the same counts (15,677, 1,907, 1,043, 26, 2, 1, 1, 0) and 467,272 um, in 1 hour 33 minutes on this slower machine; and the ECO stage read ``eco: routed worst setup 20.0 ps, hold -2.8 ps, 4 slew, capacitance or fanout violations`` and wrote ``eco: 50 nets to route again``.
 
-The ECO's routing was shortened by hand. In the release pass the first two router sessions had stopped with DRT-1231 at ``u_pending_table.g_entry\[12\].held_opcode\[0\]$_DFF_P_/D`` and then at ``u_ack_queue.g_entry\[0\].held\[24\]$_DFF_P_/SI``, about an hour each on this machine. Once the first session had started, ``make`` was stopped, those two pins were written to ``build/flow/eco_access.txt``, and ``eco_route.tcl`` ran once with the flow's settings and 12 threads, as the third session of the release pass had. It took the wires off both flops' five nets each and routed to no marker in four rounds (1,068, 717, 715, 0; 59 minutes). Whether the first two sessions would have stopped at the same pins on this machine was not run. The stage's extraction and driver swap then ran by hand with the flow's commands and read ``eco: rerouted worst setup 24.6 ps, hold 5.3 ps, 0 slew, capacitance or fanout violations`` and ``eco: 0 drivers swapped``, as in the release pass, and ``make gds handoff THREADS=12`` went on from that database.
+The ECO's routing was shortened by hand. In the release pass the first two router sessions had stopped with DRT-1231 at ``u_pending_table.g_entry\[12\].held_opcode\[0\]$_DFF_P_/D`` and then at ``u_ack_queue.g_entry\[0\].held\[24\]$_DFF_P_/SI``, about an hour each on this machine. Once the first session had started, ``make`` was stopped, those two pins were written to ``build/flow/eco_access.txt``, and ``eco_route.tcl`` ran once with the flow's settings and 12 threads, as the third session of the release pass had. It took the wires off both flops' five nets each and routed to no marker in four rounds (1,068, 717, 715, 0; 59 minutes). Afterwards the first session was run unseeded on a copy of the same ``5_3_eco_edits.odb``, with the same 12 threads, and it stopped as in the release pass: 1,041 and 717 markers after the first two rounds, then ``[ERROR DRT-1231] Pin u_pending_table.g_entry\[12\].held_opcode\[0\]$_DFF_P_/D does not have access point`` at the start of the third (42 minutes). The second session was not run again. The stage's extraction and driver swap then ran by hand with the flow's commands and read ``eco: rerouted worst setup 24.6 ps, hold 5.3 ps, 0 slew, capacitance or fanout violations`` and ``eco: 0 drivers swapped``, as in the release pass, and ``make gds handoff THREADS=12`` went on from that database.
 
 The sign-off ran as ``signoff run signoff/dir_slice.toml --record -j 11`` beside ``make own-checks THREADS=4``, in place of the sign-off inside ``make signoff``:
 

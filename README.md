@@ -61,7 +61,7 @@ The RTL is frozen as it stands since commit 3214f6c, the last commit that change
 
 ## Using the repository
 
-`.ci/run` is the test command. It calls `make ci`, which runs `signoff run signoff/dir_slice.toml --only lock,design,bench,coverage,mutants` beside `make ci-flow` (synthesis, floorplan, placement with scan stitching, the floorplan check and `signoff run --early` on the placed database). A clean clone of commit dd3d420, run as CI runs it with an empty home folder, was green in about 5 minutes on 15 cores. Later commits change only documents, records and the pending list.
+`.ci/run` is the test command. It calls `make ci`, which runs `signoff run signoff/dir_slice.toml --only lock,design,bench,coverage,mutants` beside `make ci-flow` (synthesis, floorplan, placement with scan stitching, the floorplan check and `signoff run --early` on the placed database). A clean clone of commit f33f70a, run as CI runs it with an empty home folder, was green in 7 minutes 51 seconds on 15 cores. Later commits change only documents and records.
 
 | target | what it does |
 |---|---|
