@@ -35,6 +35,14 @@ from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs; core_rst_n feeds only u_core_reset, cfg_rst_n only u_cfg_reset and u_cfg_core_reset"
 
+# The same resets in shift mode, where scan_en is free (the crossing check takes it as 0) and the
+# synchronizers' functional inputs are traced as in func
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "asynchronous reset inputs in shift mode, with the same synchronizers as in func: core_rst_n feeds only u_core_reset, cfg_rst_n only u_cfg_reset and u_cfg_core_reset"
+
 # Register port handshake levels
 [[crossing]]
 scheme = "synchroniser"
