@@ -25,10 +25,32 @@ foreach file [list $database $::env(SDC_FILE)] {
     }
 }
 
-# Load the database and the slow corner
+# Load the database and the slow corner, or the corner that CORNER names (SS, TT or FF)
 puts "check-clock-tree: reading $database"
 read_db $database
-source $::env(FLOW_SCRIPTS)/load.tcl
+set corner [expr {[info exists ::env(CORNER)] && $::env(CORNER) ne "" ? $::env(CORNER) : "SS"}]
+if {$corner eq "SS"} {
+    source $::env(FLOW_SCRIPTS)/load.tcl
+} elseif {$corner in {TT FF}} {
+    set platform_dir $::env(PLATFORM_DIR)
+    set libs [lsort [glob -nocomplain $::env(LIB_DIR)/asap7sc7p5t_*_${corner}_nldm_2*.lib]]
+    # Skip the later fast SIMPLE release, as the flow's loader does
+    set libs [lsearch -all -inline -not $libs *_250407.lib]
+    if {![llength $libs]} {
+        puts "check-clock-tree: FAIL no $corner Liberty in $::env(LIB_DIR)"
+        puts "check-clock-tree: FAIL"
+        exit 1
+    }
+    foreach lib $libs {
+        read_liberty $lib
+    }
+    read_liberty $::env(VIEWS_DIR)/fakeregfile_128x64.lib
+} else {
+    puts "check-clock-tree: FAIL unknown corner $corner (SS, TT or FF)"
+    puts "check-clock-tree: FAIL"
+    exit 1
+}
+puts "check-clock-tree: corner $corner"
 set block [ord::get_db_block]
 
 # Read the constraints with the tree in place

@@ -17,7 +17,7 @@ NO_TREE_DATABASE ?= $(FLOW_DIR)/3_place.odb
 
 CHECKS := scan-shift reset-xcheck check-slvt check-clock-tree
 
-.PHONY: checks checks-cases $(CHECKS) $(addprefix case-,$(CHECKS))
+.PHONY: checks checks-cases clock-tree-corners $(CHECKS) $(addprefix case-,$(CHECKS))
 
 # Scan shift through every chain of the gate netlist
 scan-shift:
@@ -41,6 +41,19 @@ check-clock-tree: $(LIB_DIR)/.done $(VIEWS_DIR)/fakeregfile_128x64.lib
 	  SDC_FILE=constraints/dir_slice_func.sdc FLOW_SCRIPTS=flow/scripts PLATFORM_DIR=$(PLATFORM_DIR) \
 	  VIEWS_DIR=$(VIEWS_DIR) LIB_DIR=$(LIB_DIR) \
 	  $(CHECK_OPENROAD) -log $(CHECKS_DIR)/check_clock_tree.log scripts/check_clock_tree.tcl
+
+# The same measurement at TT and FF, with the same bounds, for the record; the plan holds the
+# tree to its targets at SS, so these runs are not among the checks
+CLOCK_TREE_CORNERS := TT FF
+clock-tree-corners: $(LIB_DIR)/.done $(VIEWS_DIR)/fakeregfile_128x64.lib
+	@mkdir -p $(CHECKS_DIR)
+	status=0; for corner in $(CLOCK_TREE_CORNERS); do \
+	  DATABASE=$(CLOCK_TREE_DATABASE) SPEF="$(CLOCK_TREE_SPEF)" REPORT=$(CHECKS_DIR)/clock_tree_skew_$$corner.rpt \
+	    CORNER=$$corner SDC_FILE=constraints/dir_slice_func.sdc FLOW_SCRIPTS=flow/scripts PLATFORM_DIR=$(PLATFORM_DIR) \
+	    VIEWS_DIR=$(VIEWS_DIR) LIB_DIR=$(LIB_DIR) \
+	    $(CHECK_OPENROAD) -log $(CHECKS_DIR)/check_clock_tree_$$corner.log scripts/check_clock_tree.tcl > /dev/null || status=1; \
+	  grep "^check-clock-tree: corner\|insertion delay over\|skew over all\|PASS\|FAIL" $(CHECKS_DIR)/check_clock_tree_$$corner.log; \
+	done; exit $$status
 
 # Run every check, carrying on past a failure
 checks:
