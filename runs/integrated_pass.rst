@@ -74,8 +74,60 @@ The ECO's one router session routed its 10 nets in five rounds in 66 minutes 44 
 
 The pass was stopped during the fill and final stages, so that this session could land. Nothing after the ECO ran: no GDS, hand-off views, sign-off or project checks on the final database. The power window, the IR drop of the bank grids, the TT and FF routed skew and the scan enable timing of the new layout are therefore not measured.
 
+Completion and sign-off
+-----------------------
+
+In the next session the same command, ``make signoff THREADS=12``, ran again in the same checkout and build folder from 07:37 UTC. Its stages are redone only when their inputs' content changes, so it went on from the ECO's rerouted database through fill, the final stage, GDS, the hand-off views, the sign-off run and the project's checks, and exited 2 at 08:13 UTC. This makes the pass a build that was stopped once and resumed, not one unattended run, and it is not the release run.
+
+Sign-off, ``signoff run signoff/dir_slice.toml -j 12`` inside the target: **SIGNOFF FAIL**, 27 passed, failed ``crossings`` and ``record``.
+
+- ``crossings`` failed in shift mode on three reset crossings with no entry: ``core_rst_n`` and ``cfg_rst_n`` into their synchronizers' first stages. Shift mode now leaves ``scan_en`` free, the crossing check takes it as 0, and so it traces the synchronizers' functional inputs in shift mode as in func, where the configuration lists them. Commit 0eb7950 adds the same entry for shift mode; ``signoff run --only crossings`` on this build then passed 10 of 10 items.
+- ``record`` failed on four of its 18 figures, which the release 1.1 changes move on purpose: power 26.56 mW against release 1.0's 22.78 mW (the power window), 386 excepted and 44,795 timed endpoints against 256 and 36,222, and 13 exceptions against 14 (the scan enable timed in shift mode instead of a false path).
+
+Every other check passed. ``signoff run signoff/dir_slice.toml --record -j 3``, run afterwards on the same build in the same checkout with the configuration of commit 0eb7950 (08:15 to 09:12 UTC), gave **SIGNOFF PASS** (28 passed) and wrote its figures to ``runs/signoff.csv``, so that the release run's ``record`` check compares with a layout that has every release 1.1 change but the two of commits 587b912 and 64d16c1. Figures of these sign-off runs, which agree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - this pass
+     - release 1.0 (release rebuild, the build of ``runs/signoff.csv``)
+   * - setup, func, SS / TT / FF
+     - +25.5 / +212.0 / +284.1 ps
+     - +24.6 ps at SS
+   * - hold, func, SS / TT / FF
+     - +23.8 / +16.2 / +6.8 ps
+     - +5.3 ps at FF
+   * - setup of ``scan_en`` in shift mode, SS / TT / FF
+     - +4,902 / +5,237 / +5,413 ps (to ``u_mem_link.g_slot[29].u_gate.u_icg/SE`` at SS)
+     - not timed (case analysis)
+   * - worst slew at SS, worst capacitance
+     - 283.7 ps, 16.8 fF (limits 320 ps, 23.04 fF)
+     - 306.5 ps
+   * - register clock pin slew at TT
+     - 55.7 ps at ``u_region_table.g_region[10].row[77]``
+     - 51.9 ps
+   * - port skew of ``clk_core`` at SS, mean register latency
+     - 25.4 ps, 350.2 ps
+     - 34.7 ps, 343.1 ps
+   * - power at TT over the power window
+     - 26.56 mW: macros 17.50, clock 3.66, leakage 0.202
+     - 22.78 mW over the request window: macros 15.17, clock 3.30, leakage 0.214
+   * - static IR drop, VDD / VSS
+     - 0.284 % (1.98 mV) / 0.407 % (2.85 mV), worst at the row end macro clock buffers of banks 0 and 6
+     - 0.657 % (4.60 mV)
+   * - wire, vias, routing and DRC markers
+     - 461,099 um, 622,602 vias, 0 and 0
+     - 466,696 um, 618,071 vias, 0 and 0
+   * - cells placed, cell area, utilization
+     - 54,644, 7,670.9 um\ :sup:`2`, 54.70 %
+     - 54,151, 7,631.9 um\ :sup:`2`, 54.51 %
+
+Power and drop rest on the abstract macro model and the macros' typical-only views, so they are estimates. The drop is the first under the plan's 0.5 % share of the 2 % limit; the power window draws 17.50 mW of macro power, seven accesses a lookup, against 15.17 mW in release 1.0's window.
+
+The project's checks all passed (``own checks exit 0``): the access count of the power window, the floorplan check and its cases, scan shift through the 16 chains, the four-state reset simulation, the SLVT share, the clock tree check and their bad cases, and the hand-off checks and their cases. The clock tree check on the final database and its extraction at SS gave 39.4 ps (336.2 to 375.7 ps). ``make clock-tree-corners`` (commit 2566c0a), run on the same database afterwards, gave 39.2 ps at TT (256.3 to 295.4 ps) and 42.3 ps at FF (210.3 to 252.6 ps). The same measurement on release 1.0's final database (release rebuild) gave 71.2 ps at SS, 54.3 ps at TT (237.7 to 292.0 ps) and 45.0 ps at FF (200.5 to 245.4 ps), so the FF spread is 2.7 ps narrower than release 1.0's.
+
 Not checked
 -----------
 
-- Sign-off of any kind on this layout, and the clock tree check after the ECO (the ECO does not touch clock nets).
 - The slew guard (commit 587b912) and the global-route hold rounds (commit 64d16c1), which came after commit 9ac977f.
