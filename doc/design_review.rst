@@ -68,7 +68,7 @@ The last column gives the state of each test or run at release 1.0. The testbenc
      - The installed macro Liberty charges 1.345 pJ on both edges of both clock pins whether the macro is used or not, about 52 mW for twelve macros at 800 MHz and three times the 17.5 mW model. IR would be judged against the wrong current.
      - serious
      - The view script writes the model into its run-time copy of the Liberty, 3.125 pJ for each enabled rising edge, and adds no fixed macro power. Results that depend on it are labelled estimates.
-     - sign-off checks ``power`` and ``ir`` over the power window of ``+test=workload``, in which every lookup reads six banks and writes one at one lookup a cycle, and ``make bench-accesses`` counts those accesses at the macros. On release 1.0's layout the window gives 17.50 mW of macro power, the model's seven accesses a lookup, out of 26.37 mW, and a drop of 0.711 % with the release 1.0 grid, estimates (record Power window). The plan's 0.5 % share for the block stays open until the bank grids are measured in a full pass.
+     - sign-off checks ``power`` and ``ir`` over the power window of ``+test=workload``, in which every lookup reads six banks and writes one at one lookup a cycle, and ``make bench-accesses`` counts those accesses at the macros. In release 1.1's release run the window gives 17.50 mW of macro power, the model's seven accesses a lookup, out of 26.56 mW, and a drop of 0.407 % on VSS and 0.284 % on VDD with the bank grids, within the plan's 0.5 % share, estimates (records Power window, Release run of release 1.1).
    * - DR-12
      - Six same-set ``GETX`` whose sharers span two mesh rows need 12 invalidate flits, so lookups fall to 0.5 a cycle, and the plan had no rule for a full invalidate queue.
      - serious

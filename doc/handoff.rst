@@ -91,6 +91,86 @@ Parasitics and constraints
 
 ASAP7 has one set of extraction rules, so the slow and fast SPEF files are the same extraction of the routed database with ``rcx_patterns.rules``. The SDC of each mode is written by ``write_sdc`` from a slow corner session on that SPEF. The port budgets are then fixed to the register whose clock arrival is nearest the mean, as ``-reference_pin`` options, so the files can be read on the hand-off netlist in any STA session, without the sign-off helper that the source constraints call.
 
+Model check of release 1.1
+--------------------------
+
+On the views of release 1.1's release run (record Release run of release 1.1), ``make check-handoff`` passed at both corners inside ``make signoff``. Every arc of the models agreed with the block's own timing within 0.7 ps, and every fast clock-to-output lies below the slow one. The figures are in ps, with 5 fF on every output, copied from the check's logs. Against release 1.0 the ``clk_core`` clock-to-output arcs are 8.7 to 30.8 ps longer at SS, ``cfg_ack`` is 4.1 ps shorter, and the input setup and hold figures moved by up to 12.6 ps, so the tile must be timed with release 1.1's views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - arc
+     - slow model
+     - slow block
+     - fast model
+     - fast block
+   * - ``clk_core`` to ``rtr_rsp_valid``
+     - 573.2
+     - 573.4
+     - 354.8
+     - 355.0
+   * - ``clk_core`` to ``rtr_inv_flit[0]``
+     - 452.4
+     - 452.7
+     - 284.3
+     - 284.5
+   * - ``clk_core`` to ``rtr_req_credit``
+     - 470.6
+     - 471.0
+     - 296.1
+     - 296.4
+   * - ``clk_core`` to ``llc_req_valid``
+     - 509.9
+     - 510.6
+     - 319.5
+     - 320.2
+   * - ``clk_cfg`` to ``cfg_ack``
+     - 172.8
+     - 173.4
+     - 97.1
+     - 97.6
+   * - setup of ``rtr_req_valid`` to ``clk_core``
+     - -149.4
+     - -149.4
+     - -136.3
+     - -136.3
+   * - hold of ``rtr_req_valid`` to ``clk_core``
+     - 197.8
+     - 197.8
+     - 163.2
+     - 163.2
+   * - setup of ``rtr_ack_flit[6]`` to ``clk_core``
+     - -141.8
+     - -141.8
+     - -135.0
+     - -135.0
+   * - hold of ``rtr_ack_flit[6]`` to ``clk_core``
+     - 181.5
+     - 181.5
+     - 157.0
+     - 157.0
+   * - setup of ``llc_cpl_valid`` to ``clk_core``
+     - -140.5
+     - -140.5
+     - -130.6
+     - -130.6
+   * - hold of ``llc_cpl_valid`` to ``clk_core``
+     - 181.2
+     - 181.2
+     - 162.1
+     - 162.1
+   * - setup of ``cfg_req`` to ``clk_cfg``
+     - 159.1
+     - 159.1
+     - 86.8
+     - 86.8
+   * - hold of ``cfg_req`` to ``clk_cfg``
+     - -29.0
+     - -29.0
+     - -8.1
+     - -8.1
+
 Model check of release 1.0
 --------------------------
 

@@ -54,7 +54,7 @@ Clocks
 
 You supply ``clk_core`` at 1.25 ns and ``clk_cfg`` at 20 ns, with no phase relation between them. Both must run while either reset is asserted, because every reset acts synchronously inside the block. In scan shift both run at 10 ns.
 
-The block has its own clock trees, so every register sees its edge some time after the edge at the clock pin. The tree targets are an insertion delay of at most 400 ps from the ``clk_core`` pin and a skew of at most 60 ps over the registers. Because the same layout sits in all 64 tiles, you deliver the edge to the ``clk_core`` pin of each slice earlier than to your own registers by that insertion delay. The figures of release 1.0 are below, all at SS on the routed and extracted design of the release pass (record Release pass). The insertion delay meets its target and the skew misses it.
+The block has its own clock trees, so every register sees its edge some time after the edge at the clock pin. The tree targets are an insertion delay of at most 400 ps from the ``clk_core`` pin and a skew of at most 60 ps over the registers. Because the same layout sits in all 64 tiles, you deliver the edge to the ``clk_core`` pin of each slice earlier than to your own registers by that insertion delay. The figures of release 1.1 are below, all at SS on the routed and extracted design of its release run (record Release run of release 1.1), with release 1.0's beside them. Both targets are met in release 1.1; release 1.0 missed the skew.
 
 .. list-table::
    :header-rows: 1
@@ -64,21 +64,25 @@ The block has its own clock trees, so every register sees its edge some time aft
      - ``clk_core`` insertion delay
      - mean
      - skew
-   * - clock tree check, all 8,361 ``clk_core`` registers
+   * - clock tree check, all 8,367 ``clk_core`` registers, release 1.1
+     - 333.3 to 390.2 ps
+     - 350.5 ps
+     - 56.9 ps
+   * - sign-off ``clocks`` check, port registers, release 1.1
+     - not reported
+     - 350.5 ps
+     - 24.4 ps
+   * - clock tree check, all 8,361 ``clk_core`` registers, release 1.0
      - 306.2 to 377.5 ps
      - 343.1 ps
      - 71.2 ps
-   * - sign-off ``clocks`` check, port registers
-     - not reported
-     - 343.1 ps
-     - 34.7 ps
 
-At the other corners the mean register arrival of ``clk_core`` is 265.4 ps at TT and 223.1 ps at FF (sign-off of the release pass). The tree is built from SLVT buffers, and its gated branches are balanced and its leaf buffers placed at their registers by the clock stage (Directory slice plan, section Clock tree).
+At the other corners the mean register arrival of ``clk_core`` in release 1.1 is 271.2 ps at TT and 227.7 ps at FF, with a spread of 56.0 and 56.6 ps (``make clock-tree-corners`` on the release run). The tree is built from SLVT buffers, and its gated branches are balanced and its leaf buffers placed at their registers by the clock stage (Directory slice plan, section Clock tree).
 
 Port budgets
 ------------
 
-Every port budget counts from the clock edge as it reaches the block's registers on average, not from the edge at the clock pin. The constraints refer each budget to the register whose clock arrival is nearest the mean arrival of its clock, and the hand-off SDC names that register with ``-reference_pin``. In release 1.0 that edge comes 343.1 ps after the edge at ``clk_core`` at SS, so a router input with its 500 ps budget must reach its pin within 843.1 ps of the edge at the clock pin. You therefore time your side against the block's mean register edge, which is where your own registers see the clock if you balance them against the slice. Before the block's tree is built (placement, and the CI flow) the budgets count from the ideal edge at the pin.
+Every port budget counts from the clock edge as it reaches the block's registers on average, not from the edge at the clock pin. The constraints refer each budget to the register whose clock arrival is nearest the mean arrival of its clock, and the hand-off SDC names that register with ``-reference_pin``. In release 1.1 that edge comes 350.5 ps after the edge at ``clk_core`` at SS (343.1 ps in release 1.0), so a router input with its 500 ps budget must reach its pin within 850.5 ps of the edge at the clock pin. You therefore time your side against the block's mean register edge, which is where your own registers see the clock if you balance them against the slice. Before the block's tree is built (placement, and the CI flow) the budgets count from the ideal edge at the pin.
 
 The table gives the share of the period that the tile may use outside the block. An input budget is the latest arrival at the pin after the reference edge, and an output budget is the time that the tile needs after the pin before the next reference edge. Every minimum delay is 0 ps, so you may change an input right at the reference edge, and the block changes no output before it.
 
@@ -127,9 +131,9 @@ The budgets assume a ``BUFx4_ASAP7_75t_L`` driving every input and 5 fF on every
 Supply and IR drop
 ------------------
 
-The block's VDD and VSS pins are its M7 straps, each running the full height of the core. The tile's M8 straps must cross them, since the block is fed only where they cross. Its IR analysis assumes one VDD and one VSS M8 strap every 10.8 um across the whole block, the VSS straps half a pitch (5.4 um) above the VDD straps. The sign-off configuration lists these crossings as the feed points, 182 for VDD and 189 for VSS on the layout of release 1.0, and ``scripts/power_sources.tcl`` writes them from a database. If your M8 straps are wider apart, the block's drop can be larger than below, and the analysis must be run again with your points.
+The block's VDD and VSS pins are its M7 straps, each running the full height of the core. The tile's M8 straps must cross them, since the block is fed only where they cross. Its IR analysis assumes one VDD and one VSS M8 strap every 10.8 um across the whole block, the VSS straps half a pitch (5.4 um) above the VDD straps. Since release 1.1 the banks' M7 straps over the macro row are block pins too. The sign-off configuration lists all these crossings as the feed points, 263 for VDD and 211 for VSS on the layout of release 1.1 (182 and 189 in release 1.0), and ``scripts/power_sources.tcl`` writes them from a database. If your M8 straps are wider apart, the block's drop can be larger than below, and the analysis must be run again with your points.
 
-The static IR limit is 2 % per rail from the tile's bumps to every cell. The drops of the tile mesh and of the block grid add, so you must keep your mesh's drop from the bumps to the feed points within what the block leaves. At the sustained rate of one request lookup a cycle the block's worst static drop from its feed points is as follows. It rests on the abstract macro power model, so it is an estimate.
+The static IR limit is 2 % per rail from the tile's bumps to every cell. The drops of the tile mesh and of the block grid add, so you must keep your mesh's drop from the bumps to the feed points within what the block leaves. Over the power window, six reads and one write a lookup at one lookup a cycle, the block's worst static drop from its feed points in release 1.1 is as follows. It rests on the abstract macro power model, so it is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -140,20 +144,20 @@ The static IR limit is 2 % per rail from the tile's bumps to every cell. The dro
      - left for the tile mesh
      - worst point
    * - VSS
-     - 0.657 % (4.60 mV)
-     - 1.34 %
-     - top row of the channel beside bank 11
+     - 0.407 % (2.85 mV)
+     - 1.59 %
+     - macro clock buffer of bank 6 at its row end
    * - VDD
-     - 0.595 % (4.16 mV)
-     - 1.40 %
-     - top row of the channel beside bank 0
+     - 0.284 % (1.98 mV)
+     - 1.72 %
+     - macro clock buffer of bank 0 at its row end
 
-These figures come from the sign-off of the release pass, which takes the activity from 24,820 to 26,800 ns of ``+test=workload``. The plan gives the block 0.5 % and the tile mesh 1.5 % (Directory slice plan, section Power grid and IR drop). The block's drop is above that share, which stays open until the grid is changed, so at the sustained rate your mesh must stay within the figures in the table.
+These figures come from the sign-off of the release run, which takes the activity from 30,740 to 32,000 ns of ``+test=workload``. The plan gives the block 0.5 % and the tile mesh 1.5 % (Directory slice plan, section Power grid and IR drop); the block is within its share. Release 1.0's grid dropped 0.657 % on VSS and 0.595 % on VDD over its request window, at less macro current.
 
 Power
 -----
 
-The power figures below are at the typical corner with the activity of ``+test=workload``, on the layout of release 1.0 and, for the other windows, on earlier layouts of the same RTL. The activity comes from a simulation without cell delays, so glitch power is left out. Every figure rests on the abstract macro power model and is an estimate. The request window is the sustained rate that you should plan for.
+The power figures below are at the typical corner with the activity of ``+test=workload``, on the layout of release 1.1 for the power window, release 1.0 for the request window and earlier layouts for the others. The activity comes from a simulation without cell delays, so glitch power is left out. Every figure rests on the abstract macro power model and is an estimate. The power window, at the requirements' macro model, is the sustained rate that you should plan for.
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +167,11 @@ The power figures below are at the typical corner with the activity of ``+test=w
      - total
      - macros
      - clock
-   * - request window, 24,820 to 26,800 ns, one request lookup a cycle (release pass, sign-off ``power`` check)
+   * - power window, 30,740 to 32,000 ns, six reads and one write a lookup at one lookup a cycle (release 1.1 release run, sign-off ``power`` check)
+     - 26.56 mW
+     - 17.50 mW
+     - 3.66 mW
+   * - request window, 24,820 to 26,800 ns, one request lookup a cycle (release 1.0 release pass, sign-off ``power`` check)
      - 22.78 mW
      - 15.17 mW
      - 3.30 mW
@@ -176,7 +184,7 @@ The power figures below are at the typical corner with the activity of ``+test=w
      - 3.94 mW
      - not kept
 
-At the 0.7 V of the typical corner, 22.78 mW is a current of about 33 mA.
+At the 0.7 V of the typical corner, 26.56 mW is a current of about 38 mA.
 
 Resets
 ------
@@ -240,16 +248,18 @@ Tile rules
 
 The slice relies on the tiles, the router and the LLC slice to follow the interface specification. The router must send only while it holds a credit (section Links), the tiles must follow section Tile rules, and the LLC slice must complete every order exactly once (section Flits and orders).
 
-Changes coming with release 1.1
--------------------------------
+Changes in release 1.1
+----------------------
 
-The repository's head differs from release 1.0 in three ways that reach the tile. They are not yet signed off on a routed layout, and the figures in this section come from the runs named with them.
+Release 1.1 differs from release 1.0 in four ways that reach the tile. The figures come from its release run (record Release run of release 1.1).
 
-Each bank now has a grid of its own, and its M7 straps over the macro row are block pins too, at 2.16 um pitch over each macro. Your M8 straps must land on them as on the core's M7 straps, since the analysis feeds the block at every crossing (263 VDD and 211 VSS points on the new floorplan). With only the release 1.0 feed positions the drop is about twice as large. Solved on release 1.0's global routes the new grid gives an estimated 0.27 % per rail against 0.66 % (record Bank grids and row end straps).
+Each bank now has a grid of its own, and its M7 straps over the macro row are block pins too, at 2.16 um pitch over each macro. Your M8 straps must land on them as on the core's M7 straps, since the analysis feeds the block at every crossing (263 VDD and 211 VSS points). With only the release 1.0 feed positions the drop was about twice as large in the flow's own solve. The block's static drop is 0.407 % (2.85 mV) on VSS and 0.284 % (1.98 mV) on VDD, within its 0.5 % share, so the tile's mesh keeps its 1.5 %.
 
-``scan_en`` is now timed in shift mode. It belongs to ``clk_core`` with the shift port budget, 4 ns of the 10 ns shift period, counted like the other ports from the mean register clock arrival. You must change it no earlier than that arrival of a ``clk_core`` edge and at least 6 ns before the arrival of the next edge. The block itself needs less: on release 1.0's layout its tree takes 816 ps at SS to the latest clock gate, and a timing session on sign-off's parasitics found +4,927 ps of setup at SS and +38.7 ps of hold at FF with the 4 ns budget (record Scan enable timing in shift mode).
+``scan_en`` is now timed in shift mode. It belongs to ``clk_core`` with the shift port budget, 4 ns of the 10 ns shift period, counted like the other ports from the mean register clock arrival. You must change it no earlier than that arrival of a ``clk_core`` edge and at least 6 ns before the arrival of the next edge. The block itself needs less: its worst setup to an SE or TE pin has +4,908 ps of slack at SS, +5,412 ps at FF, with the 4 ns budget, and hold in shift mode is met at every corner (+4.5 ps at FF, worst of the whole block).
 
-Power is now taken over a power window in which every lookup reads six banks and writes one, the requirements' model at one lookup a cycle. On release 1.0's layout it gives 26.37 mW at TT, of which 17.50 mW is macro power and 3.48 mW clock, and a static drop of 0.711 % on VSS and 0.627 % on VDD with the release 1.0 grid (record Power window). Plan the tile's supply for that rate. These are estimates.
+Power is now taken over a power window in which every lookup reads six banks and writes one, the requirements' model at one lookup a cycle. It gives 26.56 mW at TT, of which 17.50 mW is macro power, 3.66 mW clock and 0.202 mW leakage. Plan the tile's supply for that rate. These are estimates.
+
+The clock tree is new. The register insertion delay is 333.3 to 390.2 ps at SS (mean 350.5 ps), 254.7 to 310.7 ps at TT and 210.9 to 267.5 ps at FF, and the port registers lie within 24.4 ps of the mean at SS. The timing views carry these latencies in their arcs, so rebalance the tile's clock to the new views rather than to release 1.0's. Each way now has a registered copy of the bank select; the port timing is unchanged.
 
 Estimates from the SRAM model
 -----------------------------

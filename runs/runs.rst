@@ -246,3 +246,23 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 0 router markers after 7 rounds
      - 11,143 with macros (design area at global routing)
      - Integrated pass toward release 1.1
+   * - integrated pass, completed and signed off
+     - the same checkout and build, ``make signoff THREADS=12`` run again from the ECO's database; ``signoff run --record -j 3`` with the configuration of commit 0eb7950
+     - sign-off: 27 passed, crossings and record failed; then SIGNOFF PASS (28 passed) with ``--record``
+     - +25.5
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0
+     - 7,670.9 cells, 22,861.4 die
+     - Integrated pass toward release 1.1, section Completion and sign-off
+   * - release run of release 1.1
+     - clean clone of commit 6e8f49c, fast-forwarded to e92911b during detailed routing, ``make signoff THREADS=12``, exit 0; then ``--record`` and ``--release`` on the same build
+     - sign-off: SIGNOFF PASS (29 passed), own checks pass
+     - +27.8
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 7,669.3 cells, 22,861.4 die
+     - Release run of release 1.1
