@@ -115,6 +115,85 @@ foreach inst [$block getInsts] {
     puts [format "cts: leaf %s moved %.1f um to its %d loads" [$inst getName] $distance [llength $loads]]
 }
 puts "cts: $leaf_moves leaf buffers moved"
+
+# Split leaves whose loads lie far apart
+# The builder can cluster registers far apart into one leaf: in the release run of release 1.1
+# one leaf of the u_lookup_issue gated branch drove five registers beside it and the bank select
+# copies of ways 0 and 1, 74 um away, which then arrived about 40 ps after the register mean.
+# The loads of a leaf that lie further than leaf_split_distance from it, on either side, go to a
+# twin of the leaf, driven from the leaf's own input net and placed at the load nearest their
+# centre, so they keep the leaf's level of the tree.
+set leaf_split_distance 25.0
+set leaf_splits 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+        continue
+    }
+    set out_net [[$inst findITerm Y] getNet]
+    set loads {}
+    set leaf 1
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 0
+            }
+        }
+    }
+    if {!$leaf || [llength $loads] < 2} {
+        continue
+    }
+    lassign [$inst getLocation] leaf_x leaf_y
+    set far [dict create west {} east {}]
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / 1000.0}]
+        if {$distance > $leaf_split_distance} {
+            dict lappend far [expr {$x < $leaf_x ? "west" : "east"}] $iterm
+        }
+    }
+    foreach side {west east} {
+        set group [dict get $far $side]
+        if {![llength $group] || [llength $group] == [llength $loads]} {
+            continue
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $group {
+            lassign [[$iterm getInst] getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set centre_x [expr {$sum_x / [llength $group]}]
+        set centre_y [expr {$sum_y / [llength $group]}]
+        set nearest ""
+        foreach iterm $group {
+            lassign [[$iterm getInst] getLocation] x y
+            set offset [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+            if {$nearest eq "" || $offset < $nearest_offset} {
+                set nearest [list $x $y]
+                set nearest_offset $offset
+            }
+        }
+        set twin_net [odb::dbNet_create $block "clknet_split_$leaf_splits"]
+        $twin_net setSigType CLOCK
+        set twin [odb::dbInst_create $block [$inst getMaster] "clkbuf_split_$leaf_splits"]
+        [$twin findITerm A] connect [[$inst findITerm A] getNet]
+        [$twin findITerm Y] connect $twin_net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $twin_net
+        }
+        $twin setLocation {*}$nearest
+        $twin setPlacementStatus PLACED
+        puts [format "cts: leaf %s split, %d of its %d loads on the %s side to %s at (%.1f, %.1f)" \
+            [$inst getName] [llength $group] [llength $loads] $side [$twin getName] \
+            [expr {[lindex $nearest 0] / 1000.0}] [expr {[lindex $nearest 1] / 1000.0}]]
+        incr leaf_splits
+    }
+}
+puts "cts: $leaf_splits leaf twins added"
+global_connect
 detailed_placement
 
 # Time the built tree
