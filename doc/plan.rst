@@ -288,7 +288,7 @@ The builder places each leaf buffer at its branch point, and where that point fa
 
 The macro clock pins are taken off the tree while it is built, because the builder would give the macros a tree of their own that is not balanced against the registers that launch into them. Each macro then gets a ``BUFx12`` at its pin edge, since a macro clock pin loads 25 fF, and the buffer taps the register tree where, by the placement estimate, it will arrive about 60 ps ahead of the median register latency. The aim is that the launch register's clock-to-output covers the 50 ps macro hold time, and that the read path into the tag compare gains the same 60 ps, at the cost of 60 ps on the short paths into the macro inputs. On the routed wires of release 1.0's release pass the 24 macro clock pins arrived between 55.7 ps ahead of and 48.0 ps behind the register mean (clock tree check, SS), so the estimate did not hold for every macro, and hold repair covered the late ones. Since release 1.1 the macro clock buffers go in before the branch balancing, and in its release run the macro clock pins arrive between 37.8 ps ahead of and 25.3 ps behind the register mean.
 
-The targets of the tree, which the clock tree check holds the routed design to at SS, are a skew of at most 60 ps over the register clock pins of each clock, about 5 % of the ``clk_core`` period, and an insertion delay of at most 400 ps from the clock pin, which the tile's clock must match at every one of the 64 slices. Release 1.0 missed the skew (71.2 ps). Release 1.1's release run meets both: 56.9 ps and 333.3 to 390.2 ps at SS, with 56.0 ps at TT and 56.6 ps at FF (``make clock-tree-corners``). The FF spread is wider than release 1.0's 45.0 ps. The latest registers are the bank select copies of ways 0 and 1, which the tree builder put in one cluster with five registers 74 um away, and the leaf step, which moves a leaf to the centre of its loads, cannot shorten that net. The integrated pass had the same cluster and 42.3 ps at FF, with other routes on that net. A step that splits a leaf whose loads lie far apart would address it; it is not written yet (pending row ``clock-tree-ff``).
+The targets of the tree, which the clock tree check holds the routed design to at SS, are a skew of at most 60 ps over the register clock pins of each clock, about 5 % of the ``clk_core`` period, and an insertion delay of at most 400 ps from the clock pin, which the tile's clock must match at every one of the 64 slices. Release 1.0 missed the skew (71.2 ps). Release 1.1's release run meets both: 56.9 ps and 333.3 to 390.2 ps at SS, with 56.0 ps at TT and 56.6 ps at FF (``make clock-tree-corners``). The FF spread is wider than release 1.0's 45.0 ps. The latest registers are the bank select copies of ways 0 and 1, which the tree builder put in one cluster with five registers 74 um away, and the leaf step, which moves a leaf to the centre of its loads, cannot shorten that net. The integrated pass had the same cluster and 42.3 ps at FF, with other routes on that net. After the release the clock stage gained a step that splits such a leaf: the loads that lie more than 25 um from their leaf, on either side, go to a twin of the leaf driven from its input net and placed among them. On the release run's placement it added 93 twins and narrowed the register spread on the global routes from 53.2, 54.2 and 57.3 ps to 42.5, 42.7 and 43.6 ps at SS, TT and FF, and routed and extracted to 45.3, 43.7 and 43.2 ps (record Clock leaf split after release 1.1). It is not in release 1.1 and has not been signed off, so the pending row ``clock-tree-ff`` stays.
 
 After the tree the SDC is read again, so that the port budgets count from the built tree's mean arrival, and setup and hold are repaired with both corners loaded, setup to a margin of 20 ps and hold to 10 ps. The setup margin covers what the first full pass lost from the tree to sign-off on the LLC order family (from +7.0 to -10.4 ps). Global routing repairs twice on its routes, the second time on the routes of the first round's edits, because the repair's edits are judged on placement estimates until they are routed. Both rounds repair slew and capacitance as well, since release 1.0 left this stage with a 400 ps slew on a net that the first round's routes had not shown.
 

@@ -266,3 +266,13 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 0
      - 7,669.3 cells, 22,861.4 die
      - Release run of release 1.1
+   * - clock leaf split after release 1.1
+     - branch h-split (commit 1bdc786) on a copy of the release run's build, ``make cts grt route THREADS=12``
+     - detailed routing and extraction, clock tree check (no ECO)
+     - +8.3 (global routes)
+     - not kept
+     - +15.0 (global routes)
+     - 0
+     - 0 router markers after 8 rounds
+     - not kept
+     - Clock leaf split after release 1.1

@@ -65,6 +65,10 @@ Open, each in `signoff/pending`:
 
 Tag `v1.1`, on the commit that carries the release run's records and the documents brought to its figures; it differs from e92911b only in documents, records, `runs/signoff.csv`, the pending list and the README, so its flow inputs, RTL and constraints are the release run's. The integrated pass toward release 1.1 (a clean clone of commit 9ac977f, before the global-route hold rounds of commit 64d16c1) was stopped once by a session end and resumed; with the shift-mode reset entry its `--record` run gave SIGNOFF PASS (28 passed), and its figures were the record that the release run's `record` check compared with (record: Integrated pass toward release 1.1). `make handoff` builds the views into `build/handoff/` (page Hand-off views), as in release 1.0; the integration notes list what changed for the tile.
 
+### After release 1.1
+
+The branch's head differs from `v1.1` in one flow change, merged after the tag: the clock stage splits a leaf whose loads lie more than 25 um apart (commit 1bdc786), the attempt at the FF spread miss. On the release run's placement it narrowed the register spread on the global routes from 57.3 to 43.6 ps at FF, and routed and extracted, before any ECO, the clock tree check gave 45.3, 43.7 and 43.2 ps at SS, TT and FF (record: Clock leaf split after release 1.1). No full pass or sign-off has it, so every figure above is release 1.1's, built without it.
+
 ### Release 1.0
 
 Tag `v1.0`. Its figures come from the release pass, `make signoff THREADS=12` in a fresh clone of commit f4e4f24, continued from the ECO stage at commit 6b667f8 after the first ECO routing stopped on a router error, and from the release rebuild of commit e752b51 on another machine, which gave the same figures and wrote the release 1.0 record (record: Release pass). Both sign-offs gave SIGNOFF PASS; the register skew (71.2 ps) and the IR share (0.657%) stood open, and `make signoff` exited 2 on the clock tree check. `v1.0` stays buildable from its tag.
