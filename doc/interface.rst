@@ -195,7 +195,7 @@ The LLC slice may complete open orders in any order, and it must complete each o
 Register port
 -------------
 
-A register access is a four-phase handshake on ``clk_cfg``. The requester sets ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and then raises ``cfg_req``, holding all four until ``cfg_ack`` is high. They may be set in the ``clk_cfg`` cycle in which ``cfg_req`` rises. The slice performs the access in the core domain and raises ``cfg_ack``. For a read, ``cfg_rdata`` is valid while ``cfg_ack`` is high. The requester then lowers ``cfg_req``, and the slice lowers ``cfg_ack``. A new access may start in the cycle after ``cfg_ack`` is seen low. While ``clk_core`` runs at its rated period and the core domain is out of reset, ``cfg_ack`` rises at the third rising edge of ``clk_cfg`` after the edge that first samples ``cfg_req`` high, so four cycles after a ``cfg_req`` raised at an edge, and falls at the first edge that samples ``cfg_req`` low. While the core domain is in reset, the access waits and is performed once the reset ends.
+A register access is a four-phase handshake on ``clk_cfg``. The requester sets ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and then raises ``cfg_req``, holding all four until ``cfg_ack`` is high. They may be set in the ``clk_cfg`` cycle in which ``cfg_req`` rises. The slice performs the access in the core domain and raises ``cfg_ack``. For a read, ``cfg_rdata`` is valid while ``cfg_ack`` is high. The requester then lowers ``cfg_req``, and the slice lowers ``cfg_ack``. A new access may start in the cycle after ``cfg_ack`` is seen low. While ``clk_core`` runs at its rated period and the core domain is out of reset, ``cfg_ack`` rises at the third rising edge of ``clk_cfg`` after the edge that first samples ``cfg_req`` high, so four cycles after a ``cfg_req`` raised at an edge, and falls at the first edge that samples ``cfg_req`` low. A ``cfg_req`` first sampled high at the first or second rising edge of ``clk_cfg`` after ``cfg_rst_n`` rises is taken at the third, so ``cfg_ack`` rises at the sixth, because the register port leaves its reset through two ``clk_cfg`` stages. While the core domain is in reset, the access waits and is performed once the reset ends.
 
 Registers are 32 bits at byte addresses, and ``cfg_addr[1:0]`` is ignored. An address not listed reads 0, and a write to it has no effect. The registers are in the core domain and are cleared by a core reset.
 
