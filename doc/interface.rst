@@ -517,7 +517,7 @@ The table lists the cases in which operations meet on one line, one set, one PTT
    * - every order slot open
      - A request that needs an order is answered ``RETRY``, and a flush pass evicts nothing. Requests that need no order are answered as usual.
      - Resources and issue
-     - Cannot occur at ``PTT_ENTRIES`` 16, because every open order holds a PTT entry. ``saturate`` (all 32 order slots open) opens 16. ``order_slots`` built at ``PTT_ENTRIES`` 48 by ``make bench-48`` (36 recalls behind 32 open orders, each owner's ``GETX`` behind its recall, and flush passes with every order slot open).
+     - Cannot occur at ``PTT_ENTRIES`` 16, because every open order holds a PTT entry. ``saturate`` (all 32 order slots open) opens 16. ``order_slots`` built at ``PTT_ENTRIES`` 48 by ``make bench-48`` (36 misses in full sets behind 32 open orders with each victim owner's ``GETX`` behind the misses, 36 recalls behind 32 open orders with each owner's ``GETX`` behind its recall, and flush passes with every order slot open).
    * - order slot reuse
      - Each order is completed once. A slot can be given to the next order as soon as its completion is taken.
      - Flits and orders

@@ -2835,6 +2835,177 @@ module dir_slice_tb #(
     quiesce(phase);
   endtask
 
+  // Send each reader's GETS again after every RETRY until it holds its line
+  task automatic retry_until_granted(input int readers[$], input int lines[$], input string phase, output int sends);
+    longint start = env.cycle;
+    bit waiting = 1;
+    sends = 0;
+    $display("[%0d] %s", env.cycle, phase);
+    while (waiting) begin
+      waiting = 0;
+      foreach (lines[i])
+        if (env.tile_state[readers[i]][lines[i]] != ST_S) begin
+          waiting = 1;
+          if (env.tile_out[readers[i]][lines[i]] < 0) begin
+            if (env.last_code[readers[i]][lines[i]] != RSP_RETRY)
+              env.fail($sformatf("GETS from tile %0d for line %h got %s", readers[i], env.line_addr[lines[i]],
+                                 names::code(env.last_code[readers[i]][lines[i]])));
+            env.send_request(readers[i], lines[i], OP_GETS);
+            sends++;
+          end
+        end
+      if (waiting && env.cycle - start >= ANSWER_LIMIT) begin
+        int missing = 0;
+        foreach (lines[i])
+          if (env.tile_state[readers[i]][lines[i]] != ST_S) begin
+            missing++;
+            $display("[%0d] %s: tile %0d never got line %h, last answer %s", env.cycle, phase, readers[i],
+                     env.line_addr[lines[i]], names::code(env.last_code[readers[i]][lines[i]]));
+          end
+        env.fail($sformatf("%s: %0d of %0d lines not granted %0d cycles after the first answers", phase, missing,
+                           lines.size(), ANSWER_LIMIT));
+      end
+      wait_cycles(1);
+    end
+    quiesce(phase);
+  endtask
+
+  // Sets 128 to 163 of region 2 each hold six M lines, tag w + 1 in way w owned by tile 16 + (set + w) % 8, and a
+  // reader among tiles 24 to 31 misses on tag 7. Each miss that evicts opens a write-back order, and the victim's
+  // owner has its own GETX for the victim queued behind all the misses, so it holds the victim's invalidate until
+  // that GETX is answered.
+  localparam int VICTIM_SETS = 36;
+  localparam int VICTIM_FIRST_SET = 128;
+
+  task automatic victims_behind_orders(input int slots_open);
+    int tiles[$];
+    int lines[$];
+    int ops[$];
+    int states[$];
+    int misses[$];
+    int readers[$];
+    int victims[$];
+    int victim_owners[$];
+    int both_tiles[$];
+    int both_lines[$];
+    int evictions = 0;
+    int owner_retries = 0;
+    int owner_grants = 0;
+    int reader_sends;
+    string phase;
+
+    // Fill the sets one way at a time, so that each miss takes the way of its round
+    $display("[%0d] owners take %0d lines in M, filling %0d sets", env.cycle, VICTIM_SETS * WAYS, VICTIM_SETS);
+    env.auto_retry = 1;
+    for (int w = 0; w < WAYS; w++) begin
+      tiles.delete();
+      lines.delete();
+      ops.delete();
+      states.delete();
+      for (int s = 0; s < VICTIM_SETS; s++) begin
+        tiles.push_back(16 + (s + w) % 8);
+        lines.push_back(env.add_line(VICTIM_FIRST_SET + s, w + 1, 2));
+        ops.push_back(OP_GETX);
+        states.push_back(ST_M);
+      end
+      hold_lines(tiles, lines, ops, states, "victim owner setup");
+      quiesce("victim owner setup");
+    end
+
+    // Predict the victims: no set has been full since the reset left the pointer at way 0, each eviction moves it
+    // past its victim, and a miss that finds every slot open evicts nothing and leaves it in place
+    for (int s = 0; s < VICTIM_SETS; s++) begin
+      int way = (s < slots_open ? s : slots_open) % WAYS;
+      misses.push_back(env.add_line(VICTIM_FIRST_SET + s, WAYS + 1, 2));
+      readers.push_back(24 + s % 8);
+      victims.push_back(env.line_of[env.make_line(VICTIM_FIRST_SET + s, way + 1)]);
+      victim_owners.push_back(16 + (s + way) % 8);
+    end
+
+    // Misses first, the victim owners' GETX right behind them, all queued before any invalidate leaves
+    phase = $sformatf("%0d misses in full sets behind %0d open orders, each victim owner's GETX behind the misses",
+                      VICTIM_SETS, slots_open);
+    $display("[%0d] %s", env.cycle, phase);
+    if (ptt_entries < 32) $display("[%0d] with %0d PTT entries the PTT fills before the order slots", env.cycle, ptt_entries);
+    env.auto_retry = 0;
+    avoid_races = 0;
+    ptt_guard = 0;
+    env.llc_needs_data = 1;
+    deliver_min = 20;
+    deliver_max = 40;
+    env.writebacks.delete();
+    env.peak_orders = 0;
+    foreach (misses[s]) env.send_request(readers[s], misses[s], OP_GETS);
+    foreach (misses[s]) env.send_request(victim_owners[s], victims[s], OP_GETX);
+    both_tiles = readers;
+    both_lines = misses;
+    foreach (misses[s]) begin
+      both_tiles.push_back(victim_owners[s]);
+      both_lines.push_back(victims[s]);
+    end
+    wait_answered(both_tiles, both_lines, phase, ANSWER_LIMIT);
+
+    // Judge the first answers: RETRY to every miss, and to each owner whose line became a victim
+    foreach (misses[s]) begin
+      line_t line = env.line_addr[victims[s]];
+      bit evicted = env.writebacks.exists(line);
+      if (env.last_code[readers[s]][misses[s]] != RSP_RETRY)
+        env.fail($sformatf("GETS from tile %0d missing in full set %0d got %s, expected RETRY", readers[s],
+                           VICTIM_FIRST_SET + s, names::code(env.last_code[readers[s]][misses[s]])));
+      if (evicted && s >= slots_open)
+        env.fail($sformatf("line %h of set %0d evicted with %0d orders open at most", line, VICTIM_FIRST_SET + s, env.peak_orders));
+      if (!evicted && s < slots_open)
+        env.fail($sformatf("victim %h of set %0d kept with %0d orders open at most", line, VICTIM_FIRST_SET + s, env.peak_orders));
+      if (evicted) evictions++;
+      if (evicted && env.last_code[victim_owners[s]][victims[s]] != RSP_RETRY)
+        env.fail($sformatf("GETX from owner %0d for victim %h got %s, expected RETRY", victim_owners[s], line,
+                           names::code(env.last_code[victim_owners[s]][victims[s]])));
+      if (!evicted && env.last_code[victim_owners[s]][victims[s]] != RSP_GRANT_X)
+        env.fail($sformatf("GETX from owner %0d for line %h, not evicted, got %s, expected GRANT_X", victim_owners[s], line,
+                           names::code(env.last_code[victim_owners[s]][victims[s]])));
+      if (env.last_code[victim_owners[s]][victims[s]] == RSP_RETRY) owner_retries++;
+      else owner_grants++;
+    end
+    $display("[%0d] %0d victims, %0d order slots open at most; victim owner GETX: %0d RETRY, %0d GRANT_X", env.cycle,
+             evictions, env.peak_orders, owner_retries, owner_grants);
+    if (evictions != slots_open || env.writebacks.size() != slots_open || env.peak_orders != slots_open)
+      env.fail($sformatf("%0d victims evicted, %0d lines written back and %0d orders open, expected %0d of each", evictions,
+                         env.writebacks.size(), env.peak_orders, slots_open));
+
+    // Readers send again until granted, and misses still behind full slots then evict their victims
+    retry_until_granted(readers, misses, "readers retry until granted in the full sets", reader_sends);
+
+    // Each set has lost exactly one line, written back once, and that line's owner holds no copy
+    for (int s = 0; s < VICTIM_SETS; s++) begin
+      int lost = 0;
+      for (int w = 0; w < WAYS; w++) begin
+        line_t line = env.make_line(VICTIM_FIRST_SET + s, w + 1);
+        int owner = 16 + (s + w) % 8;
+        int state = env.tile_state[owner][env.line_of[line]];
+        if (env.writebacks.exists(line)) begin
+          lost++;
+          if (env.writebacks[line] != 1) env.fail($sformatf("line %h written back %0d times, expected once", line, env.writebacks[line]));
+          if (state != ST_I) env.fail($sformatf("owner %0d still holds evicted line %h", owner, line));
+        end else if (state != ST_M) begin
+          env.fail($sformatf("owner %0d lost line %h without a write-back", owner, line));
+        end
+      end
+      if (lost != 1) env.fail($sformatf("set %0d lost %0d lines, expected 1", VICTIM_FIRST_SET + s, lost));
+    end
+    if (env.writebacks.size() != VICTIM_SETS)
+      env.fail($sformatf("%0d lines written back in %0d sets, expected one in each", env.writebacks.size(), VICTIM_SETS));
+    $display("[%0d] %0d readers granted after %0d further GETS, %0d write-backs, one in each set", env.cycle, VICTIM_SETS,
+             reader_sends, env.writebacks.size());
+
+    env.llc_needs_data = 0;
+    deliver_min = 1;
+    deliver_max = 6;
+    avoid_races = 1;
+    ptt_guard = 1;
+    env.retry_give_up = 10;
+    env.auto_retry = 1;
+  endtask
+
   // Owners O0 to O7 in slots 0 to 7 and readers R0 to R7 in slots 8 to 15 of region 1, 36 lines in sets 0 to 35.
   // Each reader's GETS recalls an owner, and the owner's own GETX is sent before the recall invalidate reaches
   // it, so the owner holds that invalidate, and the write-back cannot complete, until the GETX is answered.
@@ -2853,10 +3024,11 @@ module dir_slice_tb #(
     int recalls = 0;
     int owner_retries = 0;
     int owner_grants = 0;
-    int reader_sends = 0;
+    int reader_sends;
     string phase;
-    longint start;
-    bit waiting;
+
+    // The victim phase runs first, so that an RTL that holds issue for order slots fails there and not in the recalls
+    victims_behind_orders(slots_open);
 
     for (int i = 0; i < ORDER_LINES; i++) begin
       lines.push_back(lines_r1_low + i);
@@ -2918,32 +3090,7 @@ module dir_slice_tb #(
       env.fail($sformatf("%0d recalls and %0d open orders, expected %0d of each", recalls, env.peak_orders, slots_open));
 
     // Readers send again after each RETRY until they hold their lines
-    $display("[%0d] readers retry until granted", env.cycle);
-    start = env.cycle;
-    waiting = 1;
-    while (waiting) begin
-      waiting = 0;
-      foreach (lines[i])
-        if (env.tile_state[readers[i]][lines[i]] != ST_S) begin
-          waiting = 1;
-          if (env.tile_out[readers[i]][lines[i]] < 0) begin
-            if (env.last_code[readers[i]][lines[i]] != RSP_RETRY)
-              env.fail($sformatf("GETS from tile %0d for line %h got %s", readers[i], env.line_addr[lines[i]],
-                                 names::code(env.last_code[readers[i]][lines[i]])));
-            env.send_request(readers[i], lines[i], OP_GETS);
-            reader_sends++;
-          end
-        end
-      if (waiting && env.cycle - start >= ANSWER_LIMIT) begin
-        foreach (lines[i])
-          if (env.tile_state[readers[i]][lines[i]] != ST_S)
-            $display("[%0d] readers retry until granted: tile %0d never got line %h, last answer %s", env.cycle, readers[i],
-                     env.line_addr[lines[i]], names::code(env.last_code[readers[i]][lines[i]]));
-        env.fail($sformatf("readers retry until granted: lines not granted %0d cycles after the first answers", ANSWER_LIMIT));
-      end
-      wait_cycles(1);
-    end
-    quiesce("readers retry until granted");
+    retry_until_granted(readers, lines, "readers retry until granted", reader_sends);
 
     // Every recall has ended with one write-back, and the owners are left without copies
     foreach (lines[i]) begin
