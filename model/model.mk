@@ -3,7 +3,7 @@
 MODEL_DIR := $(BUILD)/model
 MODEL_THREADS ?= 4
 MODEL_SECONDS ?= 300
-MODELS := protocol pipeline pipeline_two_way
+MODELS := protocol pipeline pipeline_two_way pipeline_order_slots
 
 .PHONY: model
 model: $(addprefix $(MODEL_DIR)/,$(addsuffix .pass,$(MODELS)))
@@ -22,6 +22,20 @@ $(MODEL_DIR)/pipeline_two_way.m: model/murphi/pipeline.m
 	grep -q "^  WAY_COUNT: 2;" $@
 	grep -q "^  PTT_ENTRIES: 1;" $@
 	grep -q "^  REQUEST_BUDGET: 2;" $@
+
+# Build the third pipeline size: one tile, three lines in two sets and one
+# order slot behind two PTT entries, so that a slot can be full while a PTT
+# entry is free, and a miss or an M victim meets the full slot
+$(MODEL_DIR)/pipeline_order_slots.m: model/murphi/pipeline.m
+	@mkdir -p $(MODEL_DIR)
+	sed -e 's/^  TILE_COUNT: 2;/  TILE_COUNT: 1;/' \
+	    -e 's/^  LINE_COUNT: 2;/  LINE_COUNT: 3;/' \
+	    -e 's/^  SET_COUNT: 1;/  SET_COUNT: 2;/' $< > $@
+	grep -q "^  TILE_COUNT: 1;" $@
+	grep -q "^  LINE_COUNT: 3;" $@
+	grep -q "^  SET_COUNT: 2;" $@
+	grep -q "^  ORDER_SLOTS: 1;" $@
+	grep -q "^  PTT_ENTRIES: 2;" $@
 
 # Generate the verifier
 $(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m

@@ -6,7 +6,7 @@ const
   SET_COUNT: 1;
   WAY_COUNT: 1;
   PTT_ENTRIES: 2;
-  ORDER_SLOTS: 2;
+  ORDER_SLOTS: 1;
   INV_DEPTH: 2;
   RSP_DEPTH: 3;
   REQUEST_BUDGET: 3;
@@ -90,12 +90,14 @@ var
   inv_count: 0..INV_DEPTH;
   rsp_count: 0..RSP_DEPTH;
   free_slots: 0..ORDER_SLOTS;
+  closing: boolean;
   budget: 0..REQUEST_BUDGET;
 
   -- one-at-a-time reference, updated as each op leaves UP
   ref_directory: array[SetIndex] of SetEntries;
   ref_victim: Way;
   ref_busy: Occupancy;
+  ref_open: 0..ORDER_SLOTS;
 
 -- Helpers
 
@@ -169,7 +171,7 @@ begin
 end;
 
 procedure decide(var entries: SetEntries; var vic: Way; var occupied: Occupancy;
-                 t: Tile; l: Line; op: Opcode; var r: Result);
+                 slot_free: boolean; t: Tile; l: Line; op: Opcode; var r: Result);
 var hit: boolean;
     w: Way;
     free_way: boolean;
@@ -220,7 +222,7 @@ begin
       return;
     endif;
     if free_way then
-      if !ptt_free then
+      if !ptt_free | !slot_free then
         reply(r, RETRY);
         return;
       endif;
@@ -252,6 +254,7 @@ begin
       endif;
     endfor;
     if !candidate then return; endif;
+    if entries[v].state = DIR_M & !slot_free then return; endif;
     vic := (v + 1) % WAY_COUNT;
     r.invalidates := true;
     r.order := entries[v].state = DIR_M;
@@ -271,7 +274,7 @@ begin
   if entries[w].state = DIR_M then
     if entries[w].sharers[t] then
       if op = PUTS then
-        if !ptt_free then
+        if !ptt_free | !slot_free then
           reply(r, RETRY);
           return;
         endif;
@@ -289,7 +292,7 @@ begin
       reply(r, PUT_ACK);
       return;
     endif;
-    if !ptt_free then
+    if !ptt_free | !slot_free then
       reply(r, RETRY);
       return;
     endif;
@@ -308,7 +311,7 @@ begin
   -- entry in S
   switch op
   case GETS:
-    if !ptt_free then
+    if !ptt_free | !slot_free then
       reply(r, RETRY);
       return;
     endif;
@@ -328,7 +331,8 @@ begin
       reply(r, GRANT_X);
       return;
     endif;
-    if !ptt_free then
+    -- the upgrade of a sharer sends no order
+    if !ptt_free | (!entries[w].sharers[t] & !slot_free) then
       reply(r, RETRY);
       return;
     endif;
@@ -380,6 +384,28 @@ begin
   endif;
 end;
 
+-- Past WB an op is read only for its kind, its set write and its immediate
+-- response. Drop the rest, so that pipelines that differ only there are one state.
+procedure strip(var o: Op; keep_immediate: boolean);
+var r: Result;
+begin
+  if o.kind != BUBBLE then
+    clear_result(r);
+    r.immediate := keep_immediate & o.result.immediate;
+    r.writes := o.result.writes;
+    if o.result.writes then
+      r.way := o.result.way;
+      r.entry := o.result.entry;
+    endif;
+    o.result := r;
+    undefine o.op;
+    undefine o.tile;
+    undefine o.line;
+    undefine o.ptt;
+    undefine o.read;
+  endif;
+end;
+
 function requests_in(a: Op; b: Op; c: Op; d: Op): 0..4;
 var n: 0..4;
 begin
@@ -423,6 +449,8 @@ begin
   inv_count := 0;
   rsp_count := 0;
   free_slots := ORDER_SLOTS;
+  closing := false;
+  ref_open := 0;
   budget := REQUEST_BUDGET;
 end;
 
@@ -451,6 +479,9 @@ var pipe_set: SetEntries;
     in_flight: 0..5;
     room: boolean;
     rsp_room: boolean;
+    open_slots: 0..ORDER_SLOTS;
+    slot_free: boolean;
+    closing_now: boolean;
     o: Op;
 begin
   -- sample the counts as registered at the start of the cycle
@@ -458,21 +489,25 @@ begin
   in_flight := requests + (out_op.kind = REQUEST ? 1 : 0);
   waiting := exists p: PttIndex do ptt[p].busy & ptt[p].phase = RESPONDING endexists;
   room := inv_count + requests < INV_DEPTH
-          & free_slots > requests
           & rsp_count + in_flight < RSP_DEPTH
           & !waiting;
+  open_slots := ORDER_SLOTS - free_slots;
   rsp_room := rsp_count + in_flight < RSP_DEPTH;
 
   -- router and LLC
   if inv_drain & inv_count > 0 then inv_count := inv_count - 1; endif;
   if rsp_drain & rsp_count > 0 then rsp_count := rsp_count - 1; endif;
+  -- A completion taken in this cycle closes its slot in the next
+  closing_now := closing;
+  closing := false;
   if event then
     if ptt[ep].order then
-      free_slots := free_slots + 1;
+      closing := true;
       ptt[ep].order := false;
     endif;
     ptt[ep].phase := ptt[ep].deferred ? RESPONDING : READY;
   endif;
+  if closing_now then free_slots := free_slots + 1; endif;
 
   -- OUT: immediate response into the output
   if out_op.kind = REQUEST & out_op.result.immediate then
@@ -524,8 +559,11 @@ begin
     endif;
   endif;
 
-  -- UP: forward the writes that the read missed, oldest first
+  -- UP: forward the writes that the read missed, oldest first. An order slot
+  -- is free if the slots open at the start of the cycle and the order in WB
+  -- leave one.
   if up_op.kind != BUBBLE then
+    slot_free := open_slots + (wb_op.kind = REQUEST & wb_op.result.order ? 1 : 0) < ORDER_SLOTS;
     s := up_op.set;
     pipe_set := up_op.read;
     forward(pipe_set, s, ret_op);
@@ -534,8 +572,12 @@ begin
     ref_set := ref_directory[s];
 
     if up_op.kind = REQUEST then
-      decide(pipe_set, victim, reserved, up_op.tile, up_op.line, up_op.op, r);
-      decide(ref_set, ref_victim, ref_busy, up_op.tile, up_op.line, up_op.op, rr);
+      decide(pipe_set, victim, reserved, slot_free, up_op.tile, up_op.line, up_op.op, r);
+      decide(ref_set, ref_victim, ref_busy, ref_open < ORDER_SLOTS, up_op.tile, up_op.line, up_op.op, rr);
+      if rr.order then
+        assert ref_open < ORDER_SLOTS "reference order without a slot";
+        ref_open := ref_open + 1;
+      endif;
     else
       finish(pipe_set, reserved, up_op.ptt, ptt[up_op.ptt].way,
              ptt[up_op.ptt].final_state, ptt[up_op.ptt].final_sharers, r);
@@ -559,7 +601,12 @@ begin
     ref_directory[s] := ref_set;
     up_op.result := r;
     undefine up_op.read;
+    undefine up_op.op;
+    undefine up_op.tile;
+    undefine up_op.line;
+    undefine up_op.ptt;
   endif;
+  if closing_now then ref_open := ref_open - 1; endif;
 
   -- IS: a completion pass first, then a request if nothing could overflow
   clear_op(o);
@@ -593,8 +640,9 @@ begin
 
   -- advance
   ret_op := out_op;
-  undefine ret_op.read;
+  strip(ret_op, false);
   out_op := wb_op;
+  strip(out_op, true);
   wb_op := up_op;
   up_op := tc_op;
   tc_op := is_op;
@@ -615,5 +663,5 @@ invariant "PTT entries are distinct"
 invariant "idle array equals the reference"
   (is_op.kind = BUBBLE & tc_op.kind = BUBBLE & up_op.kind = BUBBLE
    & wb_op.kind = BUBBLE & out_op.kind = BUBBLE)
-  -> (directory = ref_directory & reserved = ref_busy);
+  -> (directory = ref_directory & reserved = ref_busy & ref_open = ORDER_SLOTS - free_slots);
 

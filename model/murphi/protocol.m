@@ -3,7 +3,7 @@
 const
   TILE_COUNT: 3;
   PTT_ENTRIES: 2;
-  ORDER_SLOTS: 2;
+  ORDER_SLOTS: 1;
   VALUE_COUNT: 3;
 
 type
@@ -169,6 +169,7 @@ end;
 procedure send_order(p: PttIndex; kind: OrderKind; exclusive: boolean; t: Tile);
 var found: boolean;
 begin
+  assert !ptt[p].order_open "second LLC order for one PTT entry";
   found := false;
   for s: Slot do
     if !found & !slot_open[s] then
@@ -203,6 +204,32 @@ begin
   ptt[p].response := code;
   ptt[p].requester := t;
   ptt[p].request_op := op;
+end;
+
+-- Take a slot for another set's order
+procedure open_foreign_slot(p: PttIndex);
+var found: boolean;
+begin
+  found := false;
+  for s: Slot do
+    if !found & !slot_open[s] then
+      found := true;
+      slot_open[s] := true;
+      slot_ptt[s] := p;
+    endif;
+  endfor;
+  assert found "no free order slot";
+  ptt[p].order_open := true;
+end;
+
+procedure close_foreign_slot(p: PttIndex);
+begin
+  for s: Slot do
+    if slot_open[s] & slot_ptt[s] = p then
+      slot_open[s] := false;
+      undefine slot_ptt[s];
+    endif;
+  endfor;
 end;
 
 -- Evict the line as a victim or for the flush. Every sharer is invalidated,
@@ -254,7 +281,7 @@ begin
       return;
     endif;
     if way.holder = NOBODY then
-      if !free_ptt_exists() then
+      if !free_ptt_exists() | !free_slot_exists() then
         respond(t, RETRY, op);
         return;
       endif;
@@ -297,7 +324,7 @@ begin
       if is_get then
         respond(t, GRANT_X, op);
       else
-        if !free_ptt_exists() then
+        if !free_ptt_exists() | !free_slot_exists() then
           respond(t, RETRY, op);
           return;
         endif;
@@ -313,7 +340,7 @@ begin
       respond(t, PUT_ACK, op);
       return;
     endif;
-    if !free_ptt_exists() then
+    if !free_ptt_exists() | !free_slot_exists() then
       respond(t, RETRY, op);
       return;
     endif;
@@ -332,7 +359,7 @@ begin
   -- entry in S
   switch op
   case GETS:
-    if !free_ptt_exists() then
+    if !free_ptt_exists() | !free_slot_exists() then
       respond(t, RETRY, op);
       return;
     endif;
@@ -348,7 +375,8 @@ begin
       respond(t, GRANT_X, op);
       return;
     endif;
-    if !free_ptt_exists() then
+    -- the upgrade of a sharer sends no order
+    if !free_ptt_exists() | (!way.sharers[t] & !free_slot_exists()) then
       respond(t, RETRY, op);
       return;
     endif;
@@ -410,7 +438,7 @@ begin
   if tiles[t].expect_data then
     tiles[t].value := tiles[t].data_value;
   else
-    assert tiles[t].state = TILE_S "grant without data to a tile that holds no copy";
+    assert tiles[t].state != TILE_I "grant without data to a tile that holds no copy";
   endif;
   if tiles[t].grant = GRANT_X then
     tiles[t].state := TILE_M;
@@ -486,8 +514,9 @@ ruleset t: Tile do
     tiles[t].expect_data := true;
   end;
 
+  -- An owner may ask again for its own M line
   rule "tile sends GETX"
-    tiles[t].state != TILE_M & !tiles[t].outstanding
+    !tiles[t].outstanding
   ==>
   begin
     tiles[t].expect_data := tiles[t].state = TILE_I;
@@ -608,9 +637,9 @@ endruleset;
 
 ruleset t: Tile do
 
-  -- Hold issue while no order slot is free
+  -- Neither the PTT nor the order slots hold a request
   rule "directory takes request"
-    req[t].valid & free_slot_exists()
+    req[t].valid
   ==>
   var op: Opcode;
   begin
@@ -714,10 +743,21 @@ ruleset p: PttIndex do
     ptt[p].foreign := true;
   end;
 
+  -- An order of another set holds a slot until its entry is freed
+  rule "another set takes a PTT entry and an order slot"
+    !ptt[p].busy & free_slot_exists()
+  ==>
+  begin
+    ptt[p].busy := true;
+    ptt[p].foreign := true;
+    open_foreign_slot(p);
+  end;
+
   rule "another set frees its PTT entry"
     ptt[p].busy & ptt[p].foreign & !ptt[p].evicting_other
   ==>
   begin
+    if ptt[p].order_open then close_foreign_slot(p); endif;
     clear_ptt(p);
   end;
 
@@ -733,7 +773,7 @@ endruleset;
 
 -- Another line's miss evicts this line and answers its requester RETRY
 rule "another line's miss evicts the line"
-  line_stable() & free_ptt_exists() & free_slot_exists()
+  line_stable() & free_ptt_exists() & (way.state = DIR_S | free_slot_exists())
 ==>
 begin
   evict();
@@ -764,7 +804,7 @@ begin
 end;
 
 rule "flush evicts the line"
-  region_draining & line_stable() & free_ptt_exists() & free_slot_exists()
+  region_draining & line_stable() & free_ptt_exists() & (way.state = DIR_S | free_slot_exists())
 ==>
 begin
   evict();
@@ -799,10 +839,14 @@ invariant "LLC or a write-back holds the latest value"
 
 -- Order
 
+-- An open order of the line belongs to the PTT entry of the line's busy
+-- entry, and send_order refuses a second order for one entry, so the line
+-- never has two orders open, whatever the number of slots
 invariant "one LLC order open for the line"
-  forall a: Slot do forall b: Slot do
-    a != b -> !(slot_open[a] & slot_open[b])
-  endforall endforall;
+  forall s: Slot do
+    slot_open[s] & !ptt[slot_ptt[s]].foreign
+    -> line_busy() & way.ptt = slot_ptt[s] & ptt[slot_ptt[s]].order_open
+  endforall;
 
 -- Directory inclusion
 
