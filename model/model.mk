@@ -64,3 +64,8 @@ $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.bin
 	fi; \
 	echo "model: $* PASS in $$seconds s"; \
 	echo "$$seconds" > $@
+
+# Run each bad case of the models, which must stop with its own error
+.PHONY: model-cases
+model-cases: $(addprefix $(MODEL_DIR)/,$(addsuffix .m,$(MODELS)))
+	python3 scripts/model_cases.py tests/cases/model_cases.json $(MODEL_DIR) $(MODEL_THREADS) $(MODEL_SECONDS)
