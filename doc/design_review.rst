@@ -38,7 +38,7 @@ The last column gives the state of each test or run at release 1.0. The testbenc
      - A plain count of 16 LLC orders limits a miss stream to 16 / L lookups a cycle (0.4 at a round trip of 40 cycles), and nothing says what happens when it is full.
      - minor
      - 32 order slots are tracked one by one. An operation that needs an order when none is free, counting the order in WB, is answered ``RETRY`` in UP, or a flush pass evicts nothing, so issue never waits for a slot. The interface specification states the assumed round trip.
-     - ``+test=saturate`` and ``+test=order_slots``, both pass at 16 PTT entries (sign-off ``bench``) and at 48 (``make bench-48``)
+     - ``+test=saturate`` and ``+test=order_slots``, both pass at 16 PTT entries (sign-off ``bench``) and at 48 (``make bench-48``). ``make model`` (all four models) passes, and its case ``issue_hold_for_slots`` in ``make model-cases`` shows that the old issue hold deadlocks
    * - DR-6
      - With the response link stalled, the completion writes M for R while ``GRANT_X`` waits. A later ``GETS`` invalidates R, which acks although it holds nothing, and the other tile gets S before R gets M. Link reordering in the mesh gives the same result.
      - serious

@@ -44,9 +44,20 @@ Release 1.2 is tagged `v1.2`. Its figures come from the release run: `make signo
 | the clock stage splits a leaf whose loads lie more than 25 um away, after release 1.1 | 1bdc786 | global routing on release 1.1's placement | 111 twins in the release run; routed spread 34.3, 30.4 and 32.2 ps at SS, TT and FF, against 56.9, 56.0 and 56.6 ps in release 1.1 |
 | the interface specification, integration notes and model check page settle ten points that were left open | 9545853 | reading against the RTL | documents only |
 
+## Changes after release 1.2
+
+These commits change no RTL, constraint or flow input, so the layout and the figures above stand for them too.
+
+| change | commit | first judged by | result |
+|---|---|---|---|
+| The interface specification gives the `cfg_ack` edge for a `cfg_req` first sampled at the first or second `clk_cfg` edge after `cfg_rst_n` rises (taken at the third, acknowledged at the sixth). | 4712554 | a scratch simulation of the register port and its reset synchronizer | documents only |
+| `+test=order_slots` begins with victim write-backs: 36 misses in full sets, each victim owner's `GETX` for its own M line queued behind them, which is the protocol model's counterexample to the old issue hold. | c6dff59 | the RTL before and after the order-slot rule, at 48 PTT entries | fails on the old RTL with 40 of 72 requests unanswered; `make bench-48` 12 of 12 and `make bench` 16 of 16 on the present RTL; on release 1.2's netlists `signoff run --only lock,design,bench,gatesim` passes, gatesim 24 of 24 |
+| Both Murphi models follow the order-slot rule: no issue hold for slots, the slot decided in UP with the order in WB counted, one slot behind two PTT entries, and an owner that asks again for its own M line. A third pipeline size reaches a miss and an M victim that meet a full slot. | 2d20370 | `make model` | all four models pass, the largest in 170 s of 300 (record: Model check of the order-slot rule) |
+| `make model-cases` runs nine bad cases of the models, among them the old issue hold, which fails liveness "every GET is answered". | 2547f0d | `make model-cases` | each case stops with its own error |
+
 ## Status
 
-Closed: the interface specification and plan, the protocol model check (`make model`), the full RTL and its testbench (passing on the RTL and on the synthesized and final netlists, at the built size and at 48 PTT entries), coverage, mutants, the flow from synthesis through scan stitching, clock tree, routing, ECO, fill and GDS, the hand-off views and their checks, and the project checks: the access count of the power window, the 48-entry bench, scan shift through all 16 chains of the final netlist, the four-state reset simulation, the SLVT share, the clock tree check, the supply check and the floorplan check. In the release run every sign-off check passes, and `make signoff` exits 0. The sign-off command judges both bench figures against the specification's limits, so the project does not check them itself. Release 1.1's open item, the register spread at FF, is closed: 32.2 ps against release 1.0's 45.0 ps.
+Closed: the interface specification and plan, the protocol model check (`make model`, at the order-slot rule, and its bad cases), the full RTL and its testbench (passing on the RTL and on the synthesized and final netlists, at the built size and at 48 PTT entries), coverage, mutants, the flow from synthesis through scan stitching, clock tree, routing, ECO, fill and GDS, the hand-off views and their checks, and the project checks: the access count of the power window, the 48-entry bench, scan shift through all 16 chains of the final netlist, the four-state reset simulation, the SLVT share, the clock tree check, the supply check and the floorplan check. In the release run every sign-off check passes, and `make signoff` exits 0. The sign-off command judges both bench figures against the specification's limits, so the project does not check them itself. Release 1.1's open item, the register spread at FF, is closed: 32.2 ps against release 1.0's 45.0 ps.
 
 Open, in `signoff/pending`: the ECO's routing of its edits. The router's first rounds sweep the whole block over markers that its own checker finds at its tile seams on read-back wiring, and can stop with DRT-1231 on pins the ECO did not touch (`eco-route`, a `tool:` row). Tried again on release 1.2's routed database, the checker found 904 such markers, every one within 42 nm of a global-routing cell boundary, where sign-off finds none (record: Release run of release 1.2). The global-route margins leave a routed database that needs no new cell in the normal case, as in the release runs of release 1.1 and 1.2, and the scripted reroute stays for real misses.
 
@@ -77,7 +88,7 @@ The RTL of release 1.2 is that of commit 1b8b5c0, the last commit that changed `
 | `make bench` | the bench on the RTL through sign-off |
 | `make bench-accesses` | the workload on the RTL with a monitor on every bank, which asserts six reads and one write a lookup over the power window |
 | `make bench-48` | the bench built at 48 PTT entries, the largest allowed size, with every run of the sign-off bench; the build defines `SIZED_BENCH` so that the testbench passes the size to the slice, which the sign-off bench, at the built size, does not |
-| `make model` | the Murphi models (outside CI) |
+| `make model`, `model-cases` | the Murphi models and their bad cases in `tests/cases/` (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `fill`, `final`, `gds` | flow stages, each with its checkpoint under `build/flow/`; `DRT_END_ITERATION` bounds the router's rounds, which are unbounded by default |
 | `make signoff` | every stage to GDS, the hand-off views, the whole sign-off and the project's own checks |
 | `make handoff`, `check-handoff` | GDS, netlists, LEF abstract, Liberty for each corner, SPEF and SDC in `build/handoff/`, and their check |
