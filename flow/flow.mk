@@ -173,12 +173,8 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(STAMP_DIR)/eco
 	$(FLOW_ENV) $(OPENROAD) -log $(LOG_DIR)/5_2_extract.log $(FLOW_SCRIPTS)/extract.tcl
 	$(FLOW_ENV) SDC_FILE=constraints/dir_slice_func.sdc DRT_END_ITERATION=$(DRT_END_ITERATION) \
 	  $(OPENROAD) -log $(LOG_DIR)/5_3_eco.log $(FLOW_SCRIPTS)/eco.tcl
-	rm -f $(FLOW_DIR)/eco_access.txt; \
-	for attempt in 1 2 3 4 5; do \
-	  $(FLOW_ENV) DRT_END_ITERATION=$(DRT_END_ITERATION) \
-	    $(OPENROAD) -log $(LOG_DIR)/5_3_eco_route_$$attempt.log $(FLOW_SCRIPTS)/eco_route.tcl; \
-	  status=$$?; test $$status -eq 3 || exit $$status; \
-	done; echo "eco: routing stopped with DRT-1231 in five sessions"; exit 1
+	$(FLOW_ENV) DRT_END_ITERATION=$(DRT_END_ITERATION) \
+	  $(OPENROAD) -log $(LOG_DIR)/5_3_eco_route.log $(FLOW_SCRIPTS)/eco_route.tcl
 	$(FLOW_ENV) EXTRACT_STAGE=5_3_eco_route $(OPENROAD) -log $(LOG_DIR)/5_3_extract.log $(FLOW_SCRIPTS)/extract.tcl
 	$(FLOW_ENV) SDC_FILE=constraints/dir_slice_func.sdc \
 	  $(OPENROAD) -log $(LOG_DIR)/5_3_eco_swap.log $(FLOW_SCRIPTS)/eco_swap.tcl
