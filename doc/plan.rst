@@ -314,9 +314,9 @@ The same commit and thread count do not give the same layout on every host. A cl
      - 349 ps on the same net
      - 15 %
 
-Routing took 6.0 to 12.8 ps of hold from the global routes in the four builds that ended global routing at +10 ps or more, and gave setup back in four of five. With these margins the routed database should need no new cells. In release 1.2's release run it needed none: the stage ended at +10.0 ps of setup and +15.0 ps of hold after its closing hold round, and the routed extraction read +24.3 ps and +9.0 ps with one slew miss, which an SLVT swap mended, so the ECO added and routed nothing. The ECO stage times it on its extraction and first swaps the driver of every slew, capacitance or fanout miss to its SLVT twin, which keeps the footprint and needs no routing, unless that would take hold below the stage's target. A database that then meets setup, has at least 1 ps of hold and no electrical miss is left unrouted. The 1 ps floor covers the difference between this stage's timing and sign-off's, 0.3 ps in release 1.0. Only real misses beyond that get new cells, repaired to 5 ps of hold and 10 % of slew margin, and then the stage routes its edits in a router session of its own (``flow/scripts/eco_route.tcl``). Where that session stops with DRT-1231 on a pin without an access point, the flow takes the wires off every net of the named cell and starts a new session, at most five times. The router's first rounds sweep the whole block over markers that its own checker finds at its tile seams on the read-back wiring, and a trial that held every other net as fixed wiring routed the edits in 13 minutes but left 24 routing and 4 DRC markers against the held wiring (record ECO routing of the edits). The rerouted result is extracted again and timed, and a miss left after it is swapped in the same way.
+Routing took 6.0 to 12.8 ps of hold from the global routes in the four builds that ended global routing at +10 ps or more, and gave setup back in four of five. With these margins the routed database should need no new cells. In release 1.2's release run it needed none: the stage ended at +10.0 ps of setup and +15.0 ps of hold after its closing hold round, and the routed extraction read +24.3 ps and +9.0 ps with one slew miss, which an SLVT swap mended, so the ECO added and routed nothing. The ECO stage times it on its extraction and first swaps the driver of every slew, capacitance or fanout miss to its SLVT twin, which keeps the footprint and needs no routing, unless that would take hold below the stage's target. A database that then meets setup, has at least 1 ps of hold and no electrical miss is left unrouted. The 1 ps floor covers the difference between this stage's timing and sign-off's, 0.3 ps in release 1.0. Only real misses beyond that get new cells, repaired to 5 ps of hold and 10 % of slew margin. The stage then takes every signal wire off and routes the block again, in a router session of its own (``flow/scripts/eco_route.tcl``), from the guides that global routing kept and the new guides of the edits. The router's checker finds markers at its own tile seams on wiring read back from a routed database, so a session that routed only the edits swept the whole block for about an hour. From the guides the session takes as long as the routing stage and ends with no marker (record ECO routing of the edits). The rerouted result is extracted again and timed, and a miss left after it is swapped in the same way.
 
-Global routing derates the track capacity of M2 by 65 %, M3 by 50 %, M4 by 30 % and M5 to M7 by 15 %. The stronger derating of the lower layers moves routes up to M5 and M6, which the first full pass left at 9 % and 22 % of their capacity while the detailed router's markers sat on M2. The detailed router runs to its own bound. In release 1.0's release pass it reached no markers in eight rounds (33 minutes 46 seconds on 12 threads), with the global routes at 31.2 % of the derated capacity and no overflow. In release 1.2's release run it reached none in five rounds (37 minutes 39 seconds on 12 threads, 15,966 markers after the first), with the global routes at 31.3 %. The ECO's routing of its edits took three router sessions there, because twice the router stopped with DRT-1231 on a flop that the ECO had not touched (record Release pass).
+Global routing derates the track capacity of M2 by 65 %, M3 by 50 %, M4 by 30 % and M5 to M7 by 15 %. The stronger derating of the lower layers moves routes up to M5 and M6, which the first full pass left at 9 % and 22 % of their capacity while the detailed router's markers sat on M2. The detailed router runs to its own bound. In release 1.0's release pass it reached no markers in eight rounds (33 minutes 46 seconds on 12 threads), with the global routes at 31.2 % of the derated capacity and no overflow. In release 1.2's release run it reached none in five rounds (37 minutes 39 seconds on 12 threads, 15,966 markers after the first), with the global routes at 31.3 %.
 
 Floorplan
 ---------

@@ -1,7 +1,7 @@
 ECO routing of the edits
 ========================
 
-The ECO stage repairs the routed database of ``dir_slice`` on its extraction and then routes the nets that the repair changed. In the release pass and in the release rebuild the repair changed 50 nets (26 slew buffers on 21 nets, one resized cell and one hold buffer), yet every router session ran over the whole block and the rebuild's routing was finished by hand. This record gives the cause and a trial that routes only the edits. The trial routed them in one session of 13 minutes, but its result failed the sign-off routing check, so it was taken back (commit b59b097) and the stage is still the release's.
+The ECO stage repairs the routed database of ``dir_slice`` on its extraction and then routes the nets that the repair changed. In the release pass and in the release rebuild the repair changed 50 nets (26 slew buffers on 21 nets, one resized cell and one hold buffer), yet every router session ran over the whole block and the rebuild's routing was finished by hand. This record gives the cause, a first trial that routed only the edits and failed the sign-off routing check (taken back in commit b59b097), and the reroute from the kept guides that the stage uses since commit db3acfc, which routed a forced ECO clean in one session and passed the whole sign-off.
 
 The trial ran as ``make eco THREADS=4`` on commit 1031b5c, on a build folder that held copies of the release rebuild's stages up to ``5_2_route.odb`` with their content stamps, so that only the ECO stage ran. Its repair gave the rebuild's figures exactly (``eco: routed worst setup 20.0 ps, hold -2.8 ps, 4 slew, capacitance or fanout violations``, 26 buffers on 21 nets, ``eco: 50 nets to route again``), and its ``5_3_eco_edits.odb`` has the size of the rebuild's to the byte.
 
@@ -113,10 +113,46 @@ The DRC deck found the same kind of marker at the edits and nothing new elsewher
 
 The four M3 markers stand where the routing check put corner-spacing markers between the edits and held wiring. The 17,931 stock markers equal the release's count exactly, although the held wiring kept all the read-back markers of the checker above. That wiring is therefore sound in the layout, which agrees with the cause given above.
 
-Where this leaves the stage
----------------------------
+Reroute from the kept guides
+----------------------------
 
-The stage is the release's again. Its sessions route clean, and each DRT-1231 stop costs a further session. The cause lies in the router, so the case stands in the pending list under ``eco-route`` with a reason that starts with ``tool:``. The router would need either a check of its own wires against special shapes by the same rules as between ordinary wires, or wiring read back without seam markers. Within the flow, two routes remain untried on this block. Only the wiring far from the edits could be held, so that the edits meet ordinary wires, although a first count by the cells' extent left 26,895 nets near the 50 edits, which is too coarse. Alternatively, every wire can be taken off with the guides kept and the block routed again, at about the cost of the routing stage.
+Commit db3acfc takes every signal wire off and routes the block again from its guides. The routed database keeps the guides of every net from global routing, and the ECO's incremental global route gives the edits theirs, so the router starts from guides alone, as in the routing stage, and never reads back routed wiring. ``flow.mk`` runs one session, with no DRT-1231 retry. The script first fails if a connecting net has no guide, which it was seen to do on a copy of the edits database with the guides of ``net10155`` cleared (``eco: 1 connecting nets have no guide and would be left unrouted``). The real edits database has no such net.
+
+A release build needs no reroute, so the stage was forced to make edits. A copy of release 1.2's release build (commit e6fddfb's stages with their content stamps) ran ``make eco THREADS=12`` with a scratch ``eco.tcl`` whose hold target and floor were 12 ps instead of 5 and 1 ps. The repair inserted 4 slew buffers and 17 hold buffers and changed 40 nets. ``make gds`` and then ``signoff run signoff/dir_slice.toml -j 12`` followed on the same build. The reroute ran twice: first with the removal of every wire added to the old script, then with the script of commit db3acfc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2's routing stage
+     - reroute, first trial
+     - reroute, commit db3acfc
+   * - nets with wires taken off
+     - none (routing from global routes)
+     - 56,117
+     - 56,117
+   * - markers after each round
+     - 15,966, 1,799, 1,033, 39, 0
+     - 15,833, 1,897, 1,124, 20, 0
+     - 15,833, 1,897, 1,124, 20, 0
+   * - router time, 12 threads
+     - 37 min 39 s
+     - 38 min 52 s
+     - 35 min 44 s
+   * - peak router memory
+     - 23.5 GB
+     - 22.7 GB
+     - 23.1 GB
+   * - worst setup and hold after a new extraction
+     - +24.3 ps, +9.0 ps (before the ECO)
+     - +27.4 ps, +11.4 ps
+     - +27.4 ps, +11.4 ps
+   * - sign-off
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 29 passed (routing 5 of 5, drc 3 of 3, lvs 7 of 7, slack 36 of 36)
+
+Both trials routed clean in one session, with the same markers after each round and the same timing, and neither met DRT-1231. The reroute costs as much as the routing stage, against about an hour a session for the incremental routing of a few nets. The checker's seam markers on read-back wiring remain in the router, but the stage no longer reads such wiring into a routing session, so the ``eco-route`` row is closed.
 
 Not checked
 -----------
@@ -126,3 +162,4 @@ Not checked
 - ``drt::check_drc`` on ``5_3_eco_edits.odb`` was stopped twice by the kernel when it reached 34 GB, so the markers that the router saw in the first round of the release sessions (294 on M1 and about 420 on M2) were not located. The checker's count on ``5_2_route.odb`` is a different measure of the same effect.
 - The cause of DRT-1231 inside the router was not found. The trial only kept the router away from the nets on which it had stopped.
 - The stage as restored in commit b59b097 was not run again here.
+- The reroute trials ran on a build whose ECO was forced by a scratch ``eco.tcl``. No release run has routed a real ECO this way, because the release runs of release 1.1 and 1.2 needed none. The hand-off views, the own checks and ``--record`` were not run on the trial builds. The DRC deck ran on 50 of the die's 248 windows.

@@ -306,3 +306,13 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 0
      - 7,723.3 cells, 22,861.4 die
      - Release run of release 1.2
+   * - ECO reroute from the kept guides, forced ECO
+     - commit db3acfc on a copy of the release run of release 1.2's build, scratch ``eco.tcl`` with hold target and floor 12 ps, ``make eco gds THREADS=12``, then ``signoff run -j 12``; a first trial with the old script plus the wire removal gave the same figures
+     - sign-off, SIGNOFF PASS (29 passed)
+     - +27.4 (sign-off, SS)
+     - 0
+     - +11.4 (sign-off)
+     - not rerun (release's global routes, with the edits' incremental routes)
+     - router 15,833, 1,897, 1,124, 20, 0 in one session of 35 min 44 s; sign-off routing and DRC pass
+     - 7,724.8
+     - ECO routing of the edits

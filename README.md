@@ -46,7 +46,7 @@ Release 1.2 is tagged `v1.2`. Its figures come from the release run: `make signo
 
 ## Changes after release 1.2
 
-These commits change no RTL, constraint or flow input, so the layout and the figures above stand for them too.
+These commits change no RTL or constraint. The only flow input that changed is the ECO's reroute (db3acfc), which runs only when the ECO adds cells, and the release run's ECO added none. The layout and the figures above therefore stand for these commits too.
 
 | change | commit | first judged by | result |
 |---|---|---|---|
@@ -54,12 +54,13 @@ These commits change no RTL, constraint or flow input, so the layout and the fig
 | `+test=order_slots` begins with victim write-backs: 36 misses in full sets, each victim owner's `GETX` for its own M line queued behind them, which is the protocol model's counterexample to the old issue hold. | c6dff59 | the RTL before and after the order-slot rule, at 48 PTT entries | fails on the old RTL with 40 of 72 requests unanswered; `make bench-48` 12 of 12 and `make bench` 16 of 16 on the present RTL; on release 1.2's netlists `signoff run --only lock,design,bench,gatesim` passes, gatesim 24 of 24 |
 | Both Murphi models follow the order-slot rule: no issue hold for slots, the slot decided in UP with the order in WB counted, one slot behind two PTT entries, and an owner that asks again for its own M line. A third pipeline size reaches a miss and an M victim that meet a full slot. | 2d20370 | `make model` | all four models pass, the largest in 170 s of 300 (record: Model check of the order-slot rule) |
 | `make model-cases` runs nine bad cases of the models, among them the old issue hold, which fails liveness "every GET is answered". | 2547f0d | `make model-cases` | each case stops with its own error |
+| The ECO takes every signal wire off and routes the block again from the guides that global routing kept, in one router session, and fails first if a connecting net has no guide. An incremental session of the edits alone met the router's seam markers on read-back wiring and ran for about an hour. | db3acfc | a copy of release 1.2's build with the ECO forced to repair hold to 12 ps (21 buffers, 40 nets) | no marker after five rounds in 35 min 44 s at 12 threads; SIGNOFF PASS, 29 passed, setup +27.4 ps, hold +11.4 ps (record: ECO routing of the edits) |
 
 ## Status
 
 Closed: the interface specification and plan, the protocol model check (`make model`, at the order-slot rule, and its bad cases), the full RTL and its testbench (passing on the RTL and on the synthesized and final netlists, at the built size and at 48 PTT entries), coverage, mutants, the flow from synthesis through scan stitching, clock tree, routing, ECO, fill and GDS, the hand-off views and their checks, and the project checks: the access count of the power window, the 48-entry bench, scan shift through all 16 chains of the final netlist, the four-state reset simulation, the SLVT share, the clock tree check, the supply check and the floorplan check. In the release run every sign-off check passes, and `make signoff` exits 0. The sign-off command judges both bench figures against the specification's limits, so the project does not check them itself. Release 1.1's open item, the register spread at FF, is closed: 32.2 ps against release 1.0's 45.0 ps.
 
-Open, in `signoff/pending`: the ECO's routing of its edits. The router's first rounds sweep the whole block over markers that its own checker finds at its tile seams on read-back wiring, and can stop with DRT-1231 on pins the ECO did not touch (`eco-route`, a `tool:` row). Tried again on release 1.2's routed database, the checker found 904 such markers, every one within 42 nm of a global-routing cell boundary, where sign-off finds none (record: Release run of release 1.2). The global-route margins leave a routed database that needs no new cell in the normal case, as in the release runs of release 1.1 and 1.2, and the scripted reroute stays for real misses.
+Open: nothing. `signoff/pending` has no row. The last row, `eco-route`, is closed by the ECO's reroute from the kept guides (db3acfc), which routed a forced ECO clean in one session and passed the whole sign-off. The router's checker still finds markers at its own tile seams on wiring read back from a routed database, and the stage no longer routes on such wiring. The global-route margins leave a routed database that needs no new cell in the normal case, as in the release runs of release 1.1 and 1.2.
 
 ### Release 1.2
 
