@@ -82,7 +82,7 @@ The RTL of release 1.2 is that of commit 1b8b5c0, the last commit that changed `
 
 ## Using the repository
 
-`.ci/run` is the test command. It calls `make ci`, which runs `signoff run signoff/dir_slice.toml --only lock,design,bench,coverage,mutants`, `make bench-accesses` and `make bench-48` beside `make ci-flow` (synthesis, floorplan, placement with scan stitching, the supply check after the power grid and after placement and its bad cases, the floorplan check and its bad cases, and `signoff run --early` on the placed database). A clean clone of commit 046b4ff, run as CI runs it with an empty home folder, was green in 8 minutes 44 seconds on 15 cores ("ci: flow exit 0, access count exit 0, bench at 48 exit 0, sign-off exit 0"), and one of e6fddfb, the release run's commit, in 7 minutes 25 seconds while that run's 12-thread flow shared the machine. The later commit changes only this line.
+`.ci/run` is the test command. It calls `make ci`, which runs `signoff run signoff/dir_slice.toml --only lock,design,bench,coverage,mutants`, `make bench-accesses` and `make bench-48` beside `make ci-flow` (synthesis, floorplan, placement with scan stitching, the supply check after the power grid and after placement and its bad cases, the floorplan check and its bad cases, and `signoff run --early` on the placed database). A clean clone of commit 711f950, run as CI runs it with an empty home folder, was green in 7 minutes 39 seconds on 15 cores ("ci: flow exit 0, access count exit 0, bench at 48 exit 0, sign-off exit 0"; coverage 100 % of lines and branches, mutants 28 of 30 and 19 of 20), and one of e6fddfb, the release run's commit, in 7 minutes 25 seconds while that run's 12-thread flow shared the machine. The later commit changes only this line.
 
 | target | what it does |
 |---|---|
